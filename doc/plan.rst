@@ -1,0 +1,87 @@
+Goby-GRE plan
+=============
+
+Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. It takes one interference-projected 4x4 complex Hermitian covariance per candidate user, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, turns the one or two dominant eigenvalues into layer rates, and reports the sum rate of each group and the best group of each batch. The eigenvectors leave on a stream of their own for the precoder weight generator. The SoC carries two instances, one per 100 MHz carrier.
+
+This document is the specification. The ports and registers are specified in :doc:`interface`.
+
+Levels
+------
+
+The block is hardened in ASAP7 at 1.0 GHz as two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - content
+     - placed as
+   * - ``gre_tile``
+     - Jacobi engine with two matrix slots, eigenvalue sort, column-chain stages, pass-through register
+     - hardened partition, 16 instances in R0 as a 4x4 array
+   * - ``gre_top``
+     - control strip: covariance ingress, dispatch, result collection, SINR and rate, group accumulation, eigenmode egress, APB registers, four SRAMs; and the tile array
+     - hand-off level
+
+The array size is set by the parameters ``TILE_ROWS`` and ``TILE_COLS`` of ``gre_top``, 4 x 4. Twelve tiles (four rows of three) are the smallest accepted array and give one covariance every 40 cycles.
+
+Method
+------
+
+Each tile runs cyclic two-sided Jacobi on a Hermitian 4x4 matrix in the parallel pair ordering: two disjoint pairs per step and three steps per sweep (pairs (0,1) and (2,3), then (0,2) and (1,3), then (0,3) and (1,2)). For each pair, a vectoring CORDIC finds the phase of the off-diagonal entry, and a second vectoring finds twice the real rotation angle. The phase rotations and the real rotations of the matrix and of the eigenvector accumulator are applied by CORDIC lanes that are driven by direction bits. The two rotations of the cross block of a step are applied in one two-sided round, by the sum and the difference of the two pairs' angles. The Jacobi rotation and its CORDIC mapping follow *A Configurable Parallel Architecture for Singular Value Decomposition of Correlation Matrices* (sections 2.2 and 2.3) and *An FPGA-Based Singular Value Decomposition Processor* (sections 1.3, 4.2 and 4.3). Neither treats complex entries. The phase step that makes each off-diagonal entry real first, and the split of the cross block into a rotation-like and a reflection-like part, each turned by one angle, are not taken from them and are derived in the section Numerics.
+
+A matrix is finished when every off-diagonal entry has ``|re| + |im|`` below the programmed threshold after a sweep, or after six sweeps.
+
+.. include:: plan/numerics.rst
+
+.. include:: plan/schedule.rst
+
+.. include:: plan/chain.rst
+
+.. include:: plan/top.rst
+
+Throughput
+----------
+
+A slot needs 18 step frames of 48 cycles for six sweeps and one frame to unload its result and take the next matrix, 19 x 48 = 912 cycles. A tile with two slots therefore finishes a matrix every 456 cycles, and 16 tiles take one covariance every 28.5 cycles, against the required 30. Twelve tiles give 38.0 against 40. This holds for batches of eight users or more. Smaller batches are processed correctly at a lower rate, because eight batch numbers then leave tile slots idle.
+
+The figure ``cycles_per_user`` of the top bench's workload run measures it: the ``clk`` cycles from the acceptance of the first word of the second batch to that of the last batch, divided by the users in between.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - modes
+     - domain
+   * - ``clk``
+     - 1.0 ns
+     - ``func``; 10 ns in ``shift``
+     - tiles and the strip's datapath
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - ``func`` and ``shift``
+     - APB slave
+
+Each tile has its own clock tree from its ``clk`` pin. The top's tree runs up the middle vertical channel and branches in the horizontal channels. It balances the 16 tile clock pins, using the tiles' insertion delay from their timing views, with the strip's registers and SRAMs. The SRAM clock pins are clocked about 50 ps early, because their read paths have about 600 ps to spare and their inputs need 50 ps of hold. The skew target across tiles and top is 100 ps.
+
+``rst_n`` asserts asynchronously through ``rst_sync`` and is released synchronously. Registers use synchronous reset from that signal, because ASAP7 scan flops have no asynchronous reset. A clock gate in front of a control register is enabled while reset is asserted, so that the register resets. The reset reaches each tile row through one register stage per tile. Ready outputs are held low while their domain is in reset.
+
+The APB side learns that the core is in reset from an ordinary two-flop ``pclk`` synchronizer of ``rst_n``. An asynchronously cleared flag would change inside the setup window of APB registers that are not being reset, so that the state register and the PSLVERR register could disagree. The two flops cost two ``pclk`` cycles, which is why ``rst_n`` must stay low for at least five ``pclk`` cycles: the request of an access that meets the reset is then withdrawn before the core leaves reset.
+
+Test
+----
+
+Scan flops replace every register except the reset synchronizers. Clock-gate test enables follow ``scan_en``. Each tile column forms two chains, up through the four tiles on ``scan_up_*``, across a short loop on the north edge of the top tile, and down on ``scan_dn_*``. The strip's core registers form two chains and its APB registers one. ``scan_mode`` bypasses the reset synchronizers. In ``shift`` both clocks run at 10 ns.
+
+.. include:: plan/floorplan.rst
+
+.. include:: plan/constraints.rst
+
+Power
+-----
+
+The tile grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over the tiles and an M8 and M9 mesh, fed from bumps at most 40 um apart on each rail, which the IR analysis models as sources over each bump's footprint. The static IR-drop limit of 3% per rail is shared out as 0.5% in the tile and 2.5% at the top, because the drops of the two levels add and the top's drop at about 2.6 W/mm2 over the array dominates. Each SRAM is taken as 6 mW for IR analysis. Expected power is 200 to 300 mW.

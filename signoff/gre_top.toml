@@ -1,0 +1,30 @@
+include = "signoff/gre_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gre_top/1_synth.v"
+odb = "build/gre_top/6_final.odb"
+gds = "build/gre_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gre_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gre_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "gre_tile"
+lef = "build/gre_tile/views/gre_tile.lef"
+gds = "build/gre_tile/6_final.gds"
+lib = { slow = "build/gre_tile/views/gre_tile_slow.lib", typical = "build/gre_tile/views/gre_tile_typical.lib", fast = "build/gre_tile/views/gre_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched after placement"
