@@ -1,0 +1,278 @@
+Verification
+============
+
+Two self-checking testbenches check the design against :doc:`interface` and the column chain section of :doc:`plan`. They were written from those documents and not from the RTL. Their expected results come from the bit-exact reference model through the vectors in ``tests/cases``. Each bench is built by Verilator (``--binary --timing``) and runs once per plusargs entry of its design file. A run prints every mismatch on a line that starts with ``ERROR`` and the cycle, and its last line is ``BENCH PASS`` only when every check passed. Otherwise it ends with ``BENCH FAIL`` and the error count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - design
+     - file
+     - runs
+   * - ``gre_tile_tb``
+     - ``gre_tile``
+     - ``tb/gre_tile_tb.sv``
+     - quadrants, random, corners, thresholds, forward, merge, reset
+   * - ``gre_top_tb``
+     - ``gre_top`` with its default parameters (16 tiles)
+     - ``tb/gre_top_tb.sv``
+     - workload, batches, small, lastfirst, stalls, tagerr, rank1, config, apbreset, corereset, apbreset_alone
+
+Both benches are run by ``signoff run signoff/gre_tile.toml --only design,bench`` and ``signoff run signoff/gre_top.toml --only design,bench``.
+
+Bench timing
+------------
+
+Inputs are driven at the falling edge of their clock and outputs are sampled a quarter period before the next rising edge, so the same bench runs on the RTL and on zero-delay netlists. A transfer is counted when valid and ready are both high at that sample. ``clk`` takes its period from ``+period_ns``. ``pclk`` has a period of 10 ns, and its rising edges come 0.87 ns after a rising edge of ``clk``. The random stimulus comes from the bench's own xorshift generator, so a run does not depend on the simulator's seed, and bench state is set before it is used.
+
+At time 0 every reset is low. ``presetn`` rises at 57.1 ns and ``rst_n`` at 127.4 ns, which is more than five ``pclk`` cycles. The tile bench holds ``rst_in_n`` low for the first 20 cycles.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - ``random`` (tile), ``workload`` (top)
+     - the run
+   * - ``+case=NAME``
+     - see the run tables
+     - the vector case in ``tests/cases/tile`` or ``tests/cases/top``
+   * - ``+seed=N``
+     - fixed
+     - seed of the stimulus generator
+   * - ``+passes=N``
+     - 1 (2 in stalls when the case has fewer than nine batches)
+     - top only: the stream is sent N times
+   * - ``+trials=N``
+     - 20
+     - top only: core resets per access kind in apbreset
+
+Vectors
+-------
+
+The benches read the vector files with ``$readmemh`` from the project root, in the formats that ``tests/cases/README.rst`` describes. A missing file, or a file with fewer lines than its ``n.hex`` states, fails the run.
+
+The tile bench rewrites the result slot of every packet it sends (header bits 21:14, and bits 57:50 of the expected result header), so that a matrix can be sent more than once and results are matched by a slot that is unique among the packets in flight. Own packets use slots 0 to 127. Packets that the bench sends down from the tile above use slots 128 to 255 and random data.
+
+Before a top run starts, the bench splits the ``cov`` stream by the tag rules of :doc:`interface` and checks that the split agrees with ``batch.hex``, with the group and best words in ``grp.hex`` and with the number of words in ``eig.hex``. The same split gives the expected ``ERROR_FLAGS`` and ``ERROR_COUNT``. When the stream is sent more than once, the sequence numbers of the expected ``grp`` words advance by the number of batches that are not dropped.
+
+Tile bench
+----------
+
+The bench drives the south side as the strip does: five-beat packets in consecutive cycles, and ``res_out_ready``. It drives the north side as the tile above does: result packets on ``res_in`` with ``res_in_ready`` observed, and ``cov_out`` observed. It sends a packet of its own only while fewer than two of its packets are outstanding, where a packet is outstanding from its header until the last beat of its result has been taken at ``res_out``, as a dispatch credit is. Every run applies these checks in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - results
+     - Every packet taken at ``res_out`` equals the expected packet of its result slot bit for bit. Every packet from the tile above leaves whole and in the order in which it came in. ``res_out_last`` is high on beat 4 only.
+   * - valid and ready
+     - While ``res_out_valid`` is high and ``res_out_ready`` low, ``res_out_valid``, ``res_out_last`` and ``res_out_data`` stay unchanged.
+   * - take or forward
+     - A packet whose header arrives while fewer than two packets are outstanding must be taken. A packet whose header arrives while two packets taken in the last 40 cycles are outstanding must be forwarded. At other times either outcome is accepted.
+   * - forwarding
+     - For every beat of a forwarded packet, ``cov_out`` equals ``cov_in`` one cycle later. At all other times ``cov_out_valid`` is low.
+   * - pass-through
+     - ``pt_out`` equals ``pt_in`` of one cycle before, also during reset (R9).
+   * - reset
+     - ``rst_out_n`` equals ``rst_in_n`` of one cycle before. ``cov_out_valid``, ``res_out_valid`` and ``res_in_ready`` are low in every cycle whose previous edge found the tile's own reset register low, which is from the second cycle after ``rst_in_n`` falls.
+   * - scan enable
+     - ``scan_en_out`` equals ``scan_en_in`` in every cycle. ``scan_en_in`` is pulsed three times during the first reset.
+
+The bench stops driving ``cov_in`` and ``res_in`` when it lowers ``rst_in_n`` and holds ``res_out_ready`` low for that cycle and the next, as the strip's receiver does. The first packet after a reset has its header on ``cov_in`` in the first cycle after the tile's own reset, which is the second cycle after ``rst_in_n`` rises.
+
+Latency bound
+~~~~~~~~~~~~~
+
+In the runs with ``res_out_ready`` always high and no packets from above, the bench measures the latency L of every own packet, from the cycle of its header on ``cov_in`` to the cycle in which its result header is taken at ``res_out``. With s the sweeps used from the result header, it checks
+
+    L <= 48 (3 s + 2) + 24
+
+that is one 48-cycle frame for each step, one frame to reach the slot's frame, one to sort and unload, and 24 cycles for the packet beats and the chain registers. Over a run it also checks that the latency grows by at most one frame per step:
+
+    Lmax(s) - Lmin(s') <= 144 (s - s') + 72, for s > s'
+
+A step of more than 48 cycles breaks the second bound within a few sweeps even where the first still holds (R10).
+
+.. list-table:: Tile runs
+   :header-rows: 1
+
+   * - run
+     - case
+     - stimulus
+     - checks beyond the common ones
+     - covers
+   * - quadrants
+     - quadrants
+     - every matrix once, both slots kept busy
+     - latency
+     - R4
+   * - random
+     - random
+     - as quadrants, with 0 to 16 idle cycles before each packet
+     - latency
+     -
+   * - corners
+     - corners
+     - as quadrants
+     - latency
+     - R8 (rank 1, zero matrix)
+   * - thresholds
+     - thresholds
+     - as quadrants, with one to six sweeps
+     - latency and its growth per sweep
+     - R10
+   * - forward
+     - random
+     - Six rounds of two packets, then one to three packets while both slots are busy, one more after 50 to 300 cycles, and one in the cycle after a result has left. Then the rest of the case.
+     - forwarding, take or forward, latency
+     -
+   * - merge
+     - random
+     - every matrix, 96 packets from above with idle cycles also inside packets, ``res_out_ready`` high in three of four cycles with stalls of 20 to 200 cycles
+     - no beat lost, duplicated or interleaved
+     -
+   * - reset
+     - random
+     - Merge traffic with four resets of 12 cycles during an input packet, 50 cycles during a result packet, 5 cycles during a packet from above, and one cycle with both slots busy. Each is followed by a packet in the first cycle after the tile's reset.
+     - reset, results after every reset
+     - R9
+
+Top bench
+---------
+
+The bench sends the ``cov`` stream, configures each batch through APB, and takes ``eig`` and ``grp``. Every run applies these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - eig
+     - Every word taken, with ``eig_last``, equals the next expected word.
+   * - grp
+     - A group word equals one expected group word, not yet taken, of a batch whose best word has not been taken and whose sequence number it carries. A best word equals the expected best word of the next batch in order, and every group word of that batch has been taken before it.
+   * - valid and ready
+     - While valid is high and ready low, ``eig`` and ``grp`` hold their words unchanged.
+   * - batch numbers
+     - An ``eig`` word of batch b (counting batches that are not dropped) is taken only while b is less than 8 plus the number of batches whose best word and ``eig_last`` word have both been taken.
+   * - group entries
+     - An ``eig`` word of a user in group g (counting groups over the stream) is taken only while at most 32 groups up to g have their group word not yet taken.
+   * - registers
+     - After the first reset every register reads its reset value. After the traffic, ``STATUS`` reads 0, ``ERROR_FLAGS`` and ``ERROR_COUNT`` read what the tag rules give for the stream, ``BATCH_COUNT`` the best words taken, ``USER_COUNT`` half the ``eig`` words taken, ``STARTED`` the sequence number of the last batch with bit 8 set, ``ID`` 0x47524531 and ``CTRL`` 0. An access to 0x030 or 0xFFC ends with PSLVERR, and the read returns 0.
+   * - pass-through
+     - ``pt_out`` equals ``pt_in`` of four ``clk`` cycles before, in every cycle.
+   * - core reset
+     - ``cov_ready``, ``eig_valid`` and ``grp_valid`` are low in every ``clk`` sample whose previous sample also found ``rst_n`` low.
+   * - APB reset
+     - ``apb_pready`` is low in every ``pclk`` sample whose previous sample also found ``presetn`` low.
+   * - APB
+     - Every access that meets no reset ends within 200 ``pclk`` cycles and without PSLVERR.
+
+The bench configures a batch before its first word when the batch's line in ``cfg.hex`` differs from the active configuration. It writes the four shadow registers, reads ``STARTED`` until it shows the last earlier batch that is not dropped, and then writes 1 to ``CTRL``. The first batch after a reset is compared with the reset values and waits for no batch.
+
+Core reset and APB
+~~~~~~~~~~~~~~~~~~
+
+In apbreset, each access is met by ``rst_n`` falling at an offset from 15 ns before to 57 ns after its setup phase, and ``rst_n`` stays low for 62 to 72 ns. The run checks these rules:
+
+- The access ends exactly once, before ``rst_n`` rises.
+- An access that ends 40 ns (four ``pclk`` cycles) or more after ``rst_n`` fell ends with PSLVERR.
+- An ``ID`` read that ends without PSLVERR returns the ID, so no stale acknowledge completes it.
+- A write whose setup phase is at the first ``pclk`` edge after ``rst_n`` rises ends. If it ends without PSLVERR it has landed. If it ends with PSLVERR, ``THRESHOLD`` holds either its reset value or the written value.
+- A write whose setup phase is at the third ``pclk`` edge after ``rst_n`` rises, once the release has passed the two-flop synchronizer, ends without PSLVERR and lands.
+- After the reset, ``LAYER_POWER0`` and ``BATCH_COUNT`` read their reset values.
+
+The first and the last of these are checked on alternate trials. A ``STATUS`` read that ends with PSLVERR must return bit 0 set.
+
+.. list-table:: Top runs
+   :header-rows: 1
+
+   * - run
+     - case
+     - stimulus
+     - checks beyond the common ones
+     - covers
+   * - workload
+     - workload
+     - words back to back, ``eig_ready`` and ``grp_ready`` always high
+     - ``FIGURE cycles_per_user``
+     - R2
+   * - batches
+     - batches
+     - A quarter of the words wait 1 to 6 idle cycles. ``eig_ready`` and ``grp_ready`` are high in three of four cycles, with stalls of 50 to 400 cycles.
+     -
+     - R1
+   * - small
+     - small
+     - as workload
+     - ``FIGURE cycles_per_user_small``
+     - R2
+   * - lastfirst
+     - lastfirst
+     - as batches
+     -
+     - R3
+   * - stalls
+     - stalls
+     - ``grp_ready`` is held low until no ``eig`` word has moved for 2500 cycles while the ``cov`` port is blocked or the stream has been sent. Then ``eig_ready`` is held low for 2000 cycles, and both readies are random as in batches for 1500 cycles. This repeats to the end.
+     - batch numbers and group entries under stall
+     - R5, S2
+   * - tagerr
+     - tagerr
+     - as batches, then every set ``ERROR_FLAGS`` bit is cleared by writing 1 to it
+     - flags, count and write one to clear
+     - R6, S6
+   * - rank1
+     - rank1
+     - as workload
+     -
+     - R8, S3
+   * - config
+     - config
+     - As batches. Every shadow write is read back, and after each apply the complements are written into the shadows, which the batch must not see.
+     - shadow and apply
+     - S4
+   * - apbreset
+     - rank1
+     - 20 writes and 20 reads, each met by ``rst_n``, then the case
+     - core reset and APB rules
+     - R7, S1
+   * - corereset
+     - batches
+     - ``rst_n`` falls once a third of the ``eig`` words and a best word have been taken, and ``STATUS`` is read during the reset. At the release the stream starts again with its first word on ``cov_data``, and ``ID`` is read at the first and at the third ``pclk`` edge.
+     - core reset, and the traffic after it
+     - R9
+   * - apbreset_alone
+     - batches
+     - As batches, with six ``presetn`` pulses of 33 to 43 ns during reads and writes. At each release a ``THRESHOLD`` read starts in the first ``pclk`` cycle, followed by an ``ID`` read.
+     - traffic unaffected, and the read after ``presetn`` returns the shadow value without PSLVERR
+     -
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``cycles_per_user`` is the number of ``clk`` cycles between the acceptance of the first word of the second batch and the acceptance of the first word of the last batch, divided by the number of users in between (the users of the second batch up to the last user before the last batch), rounded to one decimal. The workload run prints it as ``FIGURE cycles_per_user``, and its goal is at most 30. The small run prints the same figure as ``FIGURE cycles_per_user_small``. Both runs also print the cycle of every batch's first word, and the cycles per user between the ``eig_last`` words of the second and the last batch. Note that the figure counts words taken at the ``cov`` port, which the covariance buffers accept ahead of dispatch, so with a few batches it is lower than the rate of the array.
+
+Watchdogs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - limit
+   * - tile
+     - 400,000 cycles in a run, and 6,000 cycles without a result while packets are outstanding
+   * - top
+     - 250,000 cycles in a run, 20,000 cycles in which no word moves on ``cov``, ``eig`` or ``grp`` and no APB access ends (except while the bench holds a ready low), 200 ``pclk`` cycles for an APB access, and 20,000 reads of ``STARTED``
+
+Not covered
+-----------
+
+The scan chains are not exercised by these benches (scan enable only). The order of packets at the tile merge is checked for whole packets and per-source order but not for round robin, which the unit bench of the column chain checks. ``STATUS`` bit 2 is read only when it must be 0, and the cycle in which ``cov_ready`` rises after a core reset is not checked.
