@@ -1,0 +1,92 @@
+module cdc_handshake #(
+  parameter int REQUEST_WIDTH = 44,
+  parameter int RESPONSE_WIDTH = 33
+) (
+  input  logic                      src_clk,
+  input  logic                      src_rst_n,
+  input  logic                      src_start,
+  input  logic                      src_abort,
+  input  logic [REQUEST_WIDTH-1:0]  src_request,
+  output logic                      src_idle,
+  output logic                      src_done,
+  output logic [RESPONSE_WIDTH-1:0] src_response,
+
+  input  logic                      dst_clk,
+  input  logic                      dst_rst_n,
+  output logic                      dst_valid,
+  output logic [REQUEST_WIDTH-1:0]  dst_request,
+  input  logic [RESPONSE_WIDTH-1:0] dst_response
+);
+
+  logic                      request;
+  logic                      request_sequence;
+  logic [REQUEST_WIDTH-1:0]  request_data;
+  logic                      ack_seen;
+  logic                      request_seen;
+  logic                      ack;
+  logic                      ack_sequence;
+  logic [RESPONSE_WIDTH-1:0] response_data;
+
+  // source side
+  cdc_sync u_ack_sync (
+    .clk     (src_clk),
+    .async_in(ack),
+    .sync_out(ack_seen)
+  );
+
+  // the ack synchronizer has no reset, so a source reset alone still sees an old ack until it falls
+  assign src_idle = !request && !ack_seen;
+  assign src_done = request && ack_seen && (ack_sequence == request_sequence);
+  assign src_response = response_data;
+
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      request <= 1'b0;
+      request_sequence <= 1'b0;
+    end else begin
+      if (src_start) begin
+        request <= 1'b1;
+        request_sequence <= !request_sequence;
+      end else if (src_done || src_abort) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (src_start) begin
+      request_data <= src_request;
+    end
+  end
+
+  // destination side
+  cdc_sync u_request_sync (
+    .clk     (dst_clk),
+    .async_in(request),
+    .sync_out(request_seen)
+  );
+
+  assign dst_valid = request_seen && !ack;
+  assign dst_request = request_data;
+
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      ack <= 1'b0;
+      ack_sequence <= 1'b0;
+    end else begin
+      if (dst_valid) begin
+        ack <= 1'b1;
+        ack_sequence <= request_sequence;
+      end else if (!request_seen) begin
+        ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_valid) begin
+      response_data <= dst_response;
+    end
+  end
+
+endmodule
