@@ -27,7 +27,7 @@ Clocks and resets
    * - ``scan_en``, ``scan_mode``
      - in
      - scan shift enable and test mode; both low in functional operation
-   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - in, out
      - scan chains: two per tile column, two for the strip's core registers and one for its APB registers
 
@@ -115,7 +115,7 @@ The rate of a user is the sum of its layer rates, and a group sum is the sum of 
 Pass-through
 ------------
 
-``pt_in[519:0]`` enters on the west edge and ``pt_out[519:0]`` leaves on the east edge. Bits ``130r+129`` to ``130r`` cross tile row ``r`` (row 0 is next to the strip) through one register in every tile of the row, so ``pt_out`` equals ``pt_in`` four ``clk`` cycles earlier. The pass-through registers have no reset and keep flowing while ``rst_n`` is low.
+``pt_in[519:0]`` enters on the west edge and ``pt_out[519:0]`` leaves on the east edge. Bits ``130r+129`` to ``130r`` cross tile row ``r`` (row 0 is next to the strip) through one register in every tile of the row, so ``pt_out`` equals ``pt_in`` three ``clk`` cycles earlier (``TILE_COLS`` cycles). The pass-through registers have no reset and keep flowing while ``rst_n`` is low.
 
 APB registers
 -------------
@@ -196,7 +196,7 @@ All registers live in the core domain and reset with ``rst_n``. A batch copies t
 Reset behaviour
 ---------------
 
-A core reset (``rst_n`` low) clears every batch in flight, both buffers, the configuration and the counters. While it lasts, ``cov_ready``, ``eig_valid`` and ``grp_valid`` are low, and an APB access completes with PSLVERR. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. The first ``clk`` cycle after ``rst_n`` rises can accept a covariance word, and an APB access that starts in the first ``pclk`` cycle after the core has left reset completes normally.
+A core reset (``rst_n`` low) clears every batch in flight, both buffers, the configuration and the counters. While it lasts, ``cov_ready``, ``eig_valid`` and ``grp_valid`` are low, and an APB access completes with PSLVERR. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. ``cov_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, once the release has passed ``rst_sync``, and a word offered from the first cycle is taken then. An APB access that starts from the third ``pclk`` edge after ``rst_n`` rises completes normally, once the release has passed the two-flop synchronizer. An access that starts earlier ends exactly once, with or without PSLVERR.
 
 An APB reset (``presetn`` low) clears only the APB side. Core traffic and configuration are not affected. An access in flight is abandoned, and the acknowledge of that access can never complete a later one, because each request carries a sequence bit that its acknowledge echoes.
 

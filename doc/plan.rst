@@ -18,12 +18,33 @@ The block is hardened in ASAP7 at 1.0 GHz as two levels.
      - placed as
    * - ``gre_tile``
      - Jacobi engine with two matrix slots, eigenvalue sort, column-chain stages, pass-through register
-     - hardened partition, 16 instances in R0 as a 4x4 array
+     - hardened partition, 12 instances in R0 as an array of four rows of three
    * - ``gre_top``
      - control strip: covariance ingress, dispatch, result collection, SINR and rate, group accumulation, eigenmode egress, APB registers, four SRAMs; and the tile array
      - hand-off level
 
-The array size is set by the parameters ``TILE_ROWS`` and ``TILE_COLS`` of ``gre_top``, 4 x 4. Twelve tiles (four rows of three) are the smallest accepted array and give one covariance every 40 cycles.
+The array size is set by the parameters ``TILE_ROWS`` and ``TILE_COLS`` of ``gre_top``, 4 x 3. The requirements accept 12 to 16 tiles. Sixteen tiles take one covariance every 30 cycles and twelve every 40.
+
+Size
+----
+
+The tile was planned at about 27,000 cells. Its first synthesis gave about 80,000 cells (8,570 um2 of cell area) with the flow's carry map and about 61,000 with the default carry map, because the two CORDIC lanes, the shared vectoring pipeline and the gain-correction multipliers need about 290 cells for each 24-bit adder and about 2,000 for each multiplier. The strip synthesized to about 26,000 cells. The tile count is set from these figures to come nearest the planned 450,000 cells in all: twelve tiles give about 760,000 cells, sixteen about 1,000,000. The array is therefore four rows of three tiles, and the throughput target is the one the requirements give for twelve tiles, one covariance every 40 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - flip-flops
+   * - ``gre_tile``
+     - 27,000
+     - 61,000 to 80,000 (carry map)
+     - 4,830
+   * - strip of ``gre_top``
+     - 16,000
+     - 26,000
+     - 4,670
 
 Method
 ------
@@ -43,9 +64,9 @@ A matrix is finished when every off-diagonal entry has ``|re| + |im|`` below the
 Throughput
 ----------
 
-A slot needs 18 step frames of 48 cycles for six sweeps and one frame to unload its result and take the next matrix, 19 x 48 = 912 cycles. A tile with two slots therefore finishes a matrix every 456 cycles, and 16 tiles take one covariance every 28.5 cycles, against the required 30. Twelve tiles give 38.0 against 40. This holds for batches of eight users or more. Smaller batches are processed correctly at a lower rate, because eight batch numbers then leave tile slots idle.
+A slot needs 18 step frames of 48 cycles for six sweeps and one frame to unload its result and take the next matrix, 19 x 48 = 912 cycles. A tile with two slots therefore finishes a matrix every 456 cycles, and twelve tiles take one covariance every 38.0 cycles, against the required 40. Sixteen tiles would give 28.5 against 30. This holds for batches of eight users or more. Smaller batches are processed correctly at a lower rate, because eight batch numbers then leave tile slots idle.
 
-The figure ``cycles_per_user`` of the top bench's workload run measures it: the ``clk`` cycles from the acceptance of the first word of the second batch to that of the last batch, divided by the users in between.
+The figure ``cycles_per_user`` of the top bench's workload run measures it in steady state: the ``clk`` cycles from the ``eig_last`` word of the second batch to that of the last batch, divided by the users of the batches after the second.
 
 Clocks and reset
 ----------------
@@ -66,7 +87,7 @@ Clocks and reset
      - ``func`` and ``shift``
      - APB slave
 
-Each tile has its own clock tree from its ``clk`` pin. The top's tree runs up the middle vertical channel and branches in the horizontal channels. It balances the 16 tile clock pins, using the tiles' insertion delay from their timing views, with the strip's registers and SRAMs. The SRAM clock pins are clocked about 50 ps early, because their read paths have about 600 ps to spare and their inputs need 50 ps of hold. The skew target across tiles and top is 100 ps.
+Each tile has its own clock tree from its ``clk`` pin. The top's tree runs up the middle vertical channel and branches in the horizontal channels. It balances the 12 tile clock pins, using the tiles' insertion delay from their timing views, with the strip's registers and SRAMs. The SRAM clock pins are clocked about 50 ps early, because their read paths have about 600 ps to spare and their inputs need 50 ps of hold. The skew target across tiles and top is 100 ps.
 
 ``rst_n`` asserts asynchronously through ``rst_sync`` and is released synchronously. Registers use synchronous reset from that signal, because ASAP7 scan flops have no asynchronous reset. A clock gate in front of a control register is enabled while reset is asserted, so that the register resets. The reset reaches each tile row through one register stage per tile. Ready outputs are held low while their domain is in reset.
 

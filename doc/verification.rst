@@ -257,7 +257,7 @@ The first and the last of these are checked on alternate trials. A ``STATUS`` re
 Throughput figure
 ~~~~~~~~~~~~~~~~~
 
-``cycles_per_user`` is the number of ``clk`` cycles between the acceptance of the first word of the second batch and the acceptance of the first word of the last batch, divided by the number of users in between (the users of the second batch up to the last user before the last batch), rounded to one decimal. The workload run prints it as ``FIGURE cycles_per_user``, and its goal is at most 30. The small run prints the same figure as ``FIGURE cycles_per_user_small``. Both runs also print the cycle of every batch's first word, and the cycles per user between the ``eig_last`` words of the second and the last batch. Note that the figure counts words taken at the ``cov`` port, which the covariance buffers accept ahead of dispatch, so with a few batches it is lower than the rate of the array.
+``cycles_per_user`` is the number of ``clk`` cycles from the ``eig_last`` word of the second batch to that of the last batch, divided by the number of users of the batches after the second, rounded to one decimal. It is taken at the eigenmode port because the covariance buffers accept up to two batches ahead of dispatch, so the times at the covariance port lead the array by a varying amount until both buffers are full. The workload run prints it as ``FIGURE cycles_per_user``. The small run prints the same figure as ``FIGURE cycles_per_user_small``. Both runs also print the cycles at which every batch's first word was taken and its ``eig_last`` word left.
 
 Watchdogs
 ~~~~~~~~~

@@ -11,7 +11,8 @@ module gre_top_tb;
   localparam int BATCH_NUMBERS = 8;
   localparam int GROUP_ENTRIES = 32;
   localparam int SEQUENCES = 256;
-  localparam int PT_STAGES = 4;
+  localparam int TILE_COLS = 3;
+  localparam int PT_STAGES = TILE_COLS;
   localparam int PT_WIDTH = 520;
   localparam real PCLK_NS = 10.0;
   localparam real PCLK_START_NS = 3.37;
@@ -88,8 +89,8 @@ module gre_top_tb;
   logic [PT_WIDTH-1:0] pt_out;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [10:0] scan_in = '0;
-  logic [10:0] scan_out;
+  logic [2*TILE_COLS+2:0] scan_in = '0;
+  logic [2*TILE_COLS+2:0] scan_out;
 
   gre_top dut (
     .clk         (clk),
@@ -949,30 +950,27 @@ module gre_top_tb;
     apb_expect(REG_ERROR_COUNT, {16'h0, 16'(expected_count * passes)});
   endtask
 
+  // steady-state rate: eig_last of the second batch to eig_last of the last one, over the users of the batches between
   task automatic report_rate(string figure);
     longint cycles;
     int between;
     int tenths;
     int last;
-    last = passes * batches - 1;
-    while (last > 1 && batch_dropped[last % batches]) last--;
+    last = passes * records - 1;
     if (last < 2) begin
       error($sformatf("FIGURE %s needs at least three batches", figure));
       return;
     end
-    cycles = batch_accept[last] - batch_accept[1];
-    between = ((last / batches) * words + batch_first[last % batches] - batch_first[1]) / WORDS_PER_USER;
+    between = 0;
+    for (int u = 0; u < passes * users; u++) begin
+      if ((u / users) * records + user_record[u % users] >= 2) between++;
+    end
+    cycles = batch_finish[last] - batch_finish[1];
     tenths = int'((cycles * 10 + between / 2) / between);
-    for (int batch = 0; batch <= last; batch++) begin
-      $display("first word of batch %0d taken at cycle %0d", batch, batch_accept[batch]);
+    for (int record = 0; record <= last; record++) begin
+      $display("first word of batch %0d taken at cycle %0d, its eig_last at cycle %0d", record, batch_accept[record], batch_finish[record]);
     end
-    $display("%0d cycles from batch 1 to batch %0d, %0d users in between", cycles, last, between);
-    if (records == batches && passes == 1) begin
-      cycles = batch_finish[last] - batch_finish[1];
-      between = (words - batch_first[2]) / WORDS_PER_USER;
-      $display("eig_last of batch 1 at cycle %0d, of batch %0d at cycle %0d: %0d.%0d cycles per user of batches 2 to %0d",
-               batch_finish[1], last, batch_finish[last], cycles / between, (cycles * 10 / between) % 10, last);
-    end
+    $display("%0d cycles from the eig_last of batch 1 to that of batch %0d, %0d users in between", cycles, last, between);
     $display("FIGURE %s %0d.%0d", figure, tenths / 10, tenths % 10);
   endtask
 

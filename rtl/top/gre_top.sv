@@ -1,6 +1,6 @@
 module gre_top #(
   parameter int TILE_ROWS = 4,
-  parameter int TILE_COLS = 4
+  parameter int TILE_COLS = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
