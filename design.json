@@ -17,7 +17,7 @@
   "model": "model/gre_model/top.py",
   "macros": ["fakeram_256x128", "gre_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/gre_top/setup.tcl", "sdc": ["constraints/gre_top.func.sdc", "constraints/gre_top.shift.sdc"]},
+  "flow": {"config": "flow/gre_top/setup.tcl", "sdc": ["constraints/gre_top.func.sdc"]},
   "goal": {"figure": "bench_cycles_per_user", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

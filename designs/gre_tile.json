@@ -10,13 +10,13 @@
     "inc": [],
     "data": ["tests/cases/tile"],
     "seconds": 20,
-    "plusargs": ["+test=quadrants", "+test=random", "+test=corners", "+test=thresholds", "+test=forward", "+test=merge", "+test=reset"]
+    "plusargs": ["+test=quadrants", "+test=random", "+test=corners", "+test=thresholds", "+test=forward", "+test=merge", "+test=reset", "+test=hold", "+test=phases", "+test=reorder"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gre_model/jacobi.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/gre_tile/setup.tcl", "sdc": ["constraints/gre_tile.func.sdc", "constraints/gre_tile.shift.sdc"]},
+  "flow": {"config": "flow/gre_tile/setup.tcl", "sdc": ["constraints/gre_tile.func.sdc"]},
   "goal": {"figure": "bench_cycles_per_user", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -13,9 +13,9 @@ Two self-checking testbenches check the design against :doc:`interface` and the 
    * - ``gre_tile_tb``
      - ``gre_tile``
      - ``tb/gre_tile_tb.sv``
-     - quadrants, random, corners, thresholds, forward, merge, reset
+     - quadrants, random, corners, thresholds, forward, merge, reset, hold, phases
    * - ``gre_top_tb``
-     - ``gre_top`` with its default parameters (16 tiles)
+     - ``gre_top`` with its default parameters (twelve tiles, four rows of three)
      - ``tb/gre_top_tb.sv``
      - workload, batches, small, lastfirst, stalls, tagerr, rank1, config, apbreset, corereset, apbreset_alone
 
@@ -62,7 +62,7 @@ Before a top run starts, the bench splits the ``cov`` stream by the tag rules of
 Tile bench
 ----------
 
-The bench drives the south side as the strip does: five-beat packets in consecutive cycles, and ``res_out_ready``. It drives the north side as the tile above does: result packets on ``res_in`` with ``res_in_ready`` observed, and ``cov_out`` observed. It sends a packet of its own only while fewer than two of its packets are outstanding, where a packet is outstanding from its header until the last beat of its result has been taken at ``res_out``, as a dispatch credit is. Every run applies these checks in every cycle:
+The bench drives the south side as the strip does: five-beat packets in consecutive cycles, and ``res_out_ready``. It drives the north side as the tile above does: result packets on ``res_in`` with ``res_in_ready`` observed, and ``cov_out`` observed. It sends a packet of its own only while fewer than two of its packets are outstanding, where a packet is outstanding from its header until the last beat of its result has been taken at ``res_out``, as a dispatch credit is. The hold and reorder runs also send one while a result waits in the output buffer and a slot is free, as a column with credits left can. Every run applies these checks in every cycle:
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +71,8 @@ The bench drives the south side as the strip does: five-beat packets in consecut
      - rule
    * - results
      - Every packet taken at ``res_out`` equals the expected packet of its result slot bit for bit. Every packet from the tile above leaves whole and in the order in which it came in. ``res_out_last`` is high on beat 4 only.
+   * - merge
+     - When the previous packet on ``res_out`` was the tile's own and the header of a packet from above was taken at ``res_in`` at least two cycles before the next packet appears on ``res_out``, the next packet is the one from above.
    * - valid and ready
      - While ``res_out_valid`` is high and ``res_out_ready`` low, ``res_out_valid``, ``res_out_last`` and ``res_out_data`` stay unchanged.
    * - take or forward
@@ -142,6 +144,21 @@ A step of more than 48 cycles breaks the second bound within a few sweeps even w
      - Merge traffic with four resets of 12 cycles during an input packet, 50 cycles during a result packet, 5 cycles during a packet from above, and one cycle with both slots busy. Each is followed by a packet in the first cycle after the tile's reset.
      - reset, results after every reset
      - R9
+   * - hold
+     - thresholds
+     - ``res_out_ready`` is held low while a six-sweep matrix is sent, then a one-sweep matrix, and a second one-sweep matrix once the first result has taken the output buffer and freed its slot, with three packets from above behind them. Once the six-sweep matrix has finished, both slots are done, and ``res_out_ready`` rises with a pause of 10 cycles after beat 3 of every own packet. Then every matrix of the case with merge traffic.
+     - Own results leave in the order in which their slots finished. Every packet sent while a slot is free is taken.
+     -
+   * - phases
+     - thresholds
+     - 48 rounds of two one-sweep matrices into an idle tile, the first header 0 to 47 cycles after the last result of the previous round, so that loads start in every cycle of both slot frames. Then every matrix of the case with merge traffic.
+     - Every packet sent while a slot is free is taken.
+     -
+   * - reorder
+     - thresholds
+     - As hold, without packets from above, until both slots are done. Then ``res_out_ready`` is high for exactly one packet, the slot that finished first moves to the output buffer, and a one-sweep matrix is loaded into it. Once that one has finished, both slots are done again, and the slot that stayed done through the whole matrix has finished first.
+     - as hold
+     -
 
 Top bench
 ---------
@@ -166,7 +183,7 @@ The bench sends the ``cov`` stream, configures each batch through APB, and takes
    * - registers
      - After the first reset every register reads its reset value. After the traffic, ``STATUS`` reads 0, ``ERROR_FLAGS`` and ``ERROR_COUNT`` read what the tag rules give for the stream, ``BATCH_COUNT`` the best words taken, ``USER_COUNT`` half the ``eig`` words taken, ``STARTED`` the sequence number of the last batch with bit 8 set, ``ID`` 0x47524531 and ``CTRL`` 0. An access to 0x030 or 0xFFC ends with PSLVERR, and the read returns 0.
    * - pass-through
-     - ``pt_out`` equals ``pt_in`` of four ``clk`` cycles before, in every cycle.
+     - ``pt_out`` equals ``pt_in`` of three ``clk`` cycles before, in every cycle.
    * - core reset
      - ``cov_ready``, ``eig_valid`` and ``grp_valid`` are low in every ``clk`` sample whose previous sample also found ``rst_n`` low.
    * - APB reset
@@ -220,8 +237,8 @@ The first and the last of these are checked on alternate trials. A ``STATUS`` re
      - R3
    * - stalls
      - stalls
-     - ``grp_ready`` is held low until no ``eig`` word has moved for 2500 cycles while the ``cov`` port is blocked or the stream has been sent. Then ``eig_ready`` is held low for 2000 cycles, and both readies are random as in batches for 1500 cycles. This repeats to the end.
-     - batch numbers and group entries under stall
+     - ``grp_ready`` is held low until no ``eig`` word has moved for 2500 cycles while the ``cov`` port is blocked or the stream has been sent. Then ``eig_ready`` is held low until no ``grp`` word has moved for 2500 cycles under the same condition, and both readies are random as in batches for 1500 cycles. This repeats to the end.
+     - Batch numbers and group entries under stall. At the end of a ``grp_ready`` stall, every batch whose groups fit in the 32 entries, counting the groups whose word has not been taken, and whose batch number is free has sent all its ``eig`` words. At the end of an ``eig_ready`` stall, every batch that had a free batch number and enough free result slots has sent its best word, and ``STARTED`` shows the last of them, so dispatch used every batch number and started no batch beyond them.
      - R5, S2
    * - tagerr
      - tagerr
@@ -236,7 +253,7 @@ The first and the last of these are checked on alternate trials. A ``STATUS`` re
    * - config
      - config
      - As batches. Every shadow write is read back, and after each apply the complements are written into the shadows, which the batch must not see.
-     - shadow and apply
+     - shadow and apply, and SINR products with full-scale layer powers and inverse noise
      - S4
    * - apbreset
      - rank1
@@ -275,4 +292,7 @@ Watchdogs
 Not covered
 -----------
 
-The scan chains are not exercised by these benches (scan enable only). The order of packets at the tile merge is checked for whole packets and per-source order but not for round robin, which the unit bench of the column chain checks. ``STATUS`` bit 2 is read only when it must be 0, and the cycle in which ``cov_ready`` rises after a core reset is not checked.
+The scan chains are not exercised by these benches (scan enable only). At the tile merge the bench checks that a waiting packet from above never waits for two own packets in a row, but it cannot see when an own packet is complete in the output buffer, so the opposite case of round robin is left to the unit bench of the column chain. ``STATUS`` bit 2 is read only when it must be 0, and the cycle in which ``cov_ready`` rises after a core reset is not checked.
+
+In ``gre_top`` both slots of a tile are not done together in practice. That needs the tile's output buffer to stay full while one of its slots is loaded again and runs at least one sweep, about 160 cycles, and the strip drains a column much faster, because the collector serves it within two packets of the other columns and a column holds at most eight packets. The tile bench covers that case in hold and reorder. Likewise, the top runs load a given tile slot in each cycle of its frame only by chance, while the phases run of the tile bench loads both slots in every cycle of their frames.
+

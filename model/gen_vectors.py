@@ -279,12 +279,22 @@ def lastfirst_case():
     return case
 
 
+# batch k and batch k + 8 differ in size, so a batch number given out twice shows at eig_last
+SMALL_BATCHES = ([1], [2], [1], [1], [1, 1], [2], [1], [1, 1], [2], [1], [1, 1], [2], [1], [1], [2], [1])
+
+
 def stalls_case():
     rng = random.Random(205)
     config = Config(threshold=0x0080, layer_power0=0x1000, layer_power1=0x1000, inv_noise=0x1000)
-    case = TopCase("stalls", "eight-user single-group batches for runs that stall grp_ready and eig_ready (R5)")
-    for _ in range(6):
-        case.batches.append(PlannedBatch(config, random_users(rng, [8])))
+    case = TopCase(
+        "stalls",
+        "batches of eight one-user groups that fill the 32 group entries, then batches of one or two users that hold "
+        "every batch number, for runs that stall grp_ready and eig_ready (R5)",
+    )
+    for _ in range(5):
+        case.batches.append(PlannedBatch(config, random_users(rng, [1] * 8)))
+    for group_sizes in SMALL_BATCHES:
+        case.batches.append(PlannedBatch(config, random_users(rng, group_sizes)))
     return case
 
 
@@ -370,7 +380,11 @@ def rank1_case():
 
 def config_case():
     rng = random.Random(208)
-    case = TopCase("config", "a configuration change before most batches, with extreme powers, noise and exponents")
+    case = TopCase(
+        "config",
+        "a configuration change before most batches, with extreme powers, noise and exponents, and full-scale products "
+        "below and at SINR saturation",
+    )
     configs = [
         Config(threshold=0x0000, layer_power0=0x1000, layer_power1=0x1000, inv_noise=0x0100),
         Config(threshold=0x0400, layer_power0=0x8000, layer_power1=0x0400, inv_noise=0x2000),
@@ -381,6 +395,19 @@ def config_case():
     ]
     for config in configs:
         users = random_users(rng, [rng.randint(1, 8), rng.randint(1, 8)], exponents=(-16, 15))
+        case.batches.append(PlannedBatch(config, users))
+
+    # full-scale power and noise: exponents up to 2 keep the high product bits below SINR saturation
+    for config, group_sizes, exponents in (
+        (Config(threshold=0x0100, layer_power0=0xFFFF, layer_power1=0xFFFF, inv_noise=0x0100), [3, 3, 3, 3], (-9, 2)),
+        (Config(threshold=0x0100, layer_power0=0xFFFF, layer_power1=0xFFFF, inv_noise=0xFFFF), [2, 2, 2, 2], (-16, 15)),
+    ):
+        users = plan_users(
+            group_sizes,
+            lambda position: matrices.random_psd(rng, rank=rng.randint(1, 3), trace=rng.uniform(1.0, 3.9)),
+            lambda position: 2,
+            lambda position: rng.randint(*exponents),
+        )
         case.batches.append(PlannedBatch(config, users))
     return case
 

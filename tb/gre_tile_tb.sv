@@ -22,6 +22,12 @@ module gre_tile_tb;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_BUDGET = 3;
+  localparam int READY_PAUSE = 4;
+
+  localparam int PAUSE_CYCLES = 10;
+  localparam int NO_SOURCE = -1;
 
   typedef struct packed {
     logic        valid;
@@ -109,6 +115,8 @@ module gre_tile_tb;
   int resets = 0;
   int ready_mode = READY_ALWAYS;
   int stall_left = 0;
+  int ready_budget = 0;
+  int pause_left = 0;
   bit latency_check = 1'b0;
   bit upstream_on = 1'b0;
   bit keep_streaming = 1'b0;
@@ -122,12 +130,15 @@ module gre_tile_tb;
   beat_t cov_queue [$];
   beat_t up_queue [$];
   logic [63:0] up_expect [$];
+  longint up_arrival [$];
   int pending [$];
+  int own_order [$];
 
   int slot_matrix [0:OWN_SLOTS-1];
   bit slot_keep [0:OWN_SLOTS-1];
   longint slot_start [0:OWN_SLOTS-1];
   int next_slot = 0;
+  int sent_slot = 0;
   int outstanding = 0;
   int unclassified = 0;
   int processed [0:MAX_MATRICES-1];
@@ -168,6 +179,11 @@ module gre_tile_tb;
   logic [63:0] hold_data = '0;
   bit up_moved = 1'b0;
   int up_beats_in = 0;
+
+  // merge order at res_out
+  int last_source = NO_SOURCE;
+  bit prev_out_valid = 1'b0;
+  bit prev_out_moved = 1'b0;
 
   // latency per sweep count
   longint latency_min [1:MAX_SWEEPS];
@@ -241,6 +257,7 @@ module gre_tile_tb;
     slot = next_slot;
     while (slot_matrix[slot] >= 0) slot = (slot + 1) % OWN_SLOTS;
     next_slot = (slot + 1) % OWN_SLOTS;
+    sent_slot = slot;
     for (int b = 0; b < BEATS; b++) begin
       beat = '0;
       beat.valid = 1'b1;
@@ -306,6 +323,9 @@ module gre_tile_tb;
     cov_queue.delete();
     up_queue.delete();
     up_expect.delete();
+    up_arrival.delete();
+    own_order.delete();
+    last_source = NO_SOURCE;
     outstanding = 0;
     unclassified = 0;
     in_known = 1'b0;
@@ -370,6 +390,13 @@ module gre_tile_tb;
       res_out_ready = 1'b0;
     end else if (ready_mode == READY_ALWAYS) begin
       res_out_ready = 1'b1;
+    end else if (ready_mode == READY_LOW) begin
+      res_out_ready = 1'b0;
+    end else if (ready_mode == READY_BUDGET) begin
+      res_out_ready = ready_budget > 0;
+    end else if (ready_mode == READY_PAUSE) begin
+      res_out_ready = pause_left == 0;
+      if (pause_left > 0) pause_left--;
     end else if (stall_left > 0) begin
       stall_left--;
       res_out_ready = 1'b0;
@@ -464,6 +491,10 @@ module gre_tile_tb;
       out_matrix = slot_matrix[slot];
       for (int b = 0; b < BEATS; b++) out_expect[b] = expected_beat(out_matrix, slot, b);
       check_latency(out_matrix, slot);
+      if (own_order.size() > 0) begin
+        if (own_order[0] != slot) error($sformatf("result of slot %0d left before that of slot %0d, which finished first", slot, own_order[0]));
+        void'(own_order.pop_front());
+      end
     end
   endfunction
 
@@ -497,6 +528,7 @@ module gre_tile_tb;
       results++;
     end else if (out_source == 1) begin
       for (int b = 0; b < BEATS; b++) void'(up_expect.pop_front());
+      if (up_arrival.size() > 0) void'(up_arrival.pop_front());
       upstream_seen++;
     end
     last_progress = cycle;
@@ -524,6 +556,8 @@ module gre_tile_tb;
     if (res_out_last !== (out_beat == BEATS - 1)) begin
       error($sformatf("res_out_last %b on beat %0d of a packet", res_out_last, out_beat));
     end
+    if (ready_budget > 0) ready_budget--;
+    if (ready_mode == READY_PAUSE && out_source == 0 && out_beat == BEATS - 2) pause_left = PAUSE_CYCLES;
     out_beat++;
     if (out_beat == BEATS) begin
       end_result();
@@ -533,8 +567,29 @@ module gre_tile_tb;
 
   function automatic void watch_upstream();
     if (!rst_in_n || res_in_valid !== 1'b1 || res_in_ready !== 1'b1) return;
+    if (up_beats_in % BEATS == 0) up_arrival.push_back(cycle);
     up_moved = 1'b1;
     up_beats_in++;
+  endfunction
+
+  // after an own packet, an upstream header that was in the skid buffer at the decision goes next
+  function automatic void check_merge();
+    bit fresh;
+    int source;
+    fresh = res_out_valid === 1'b1 && (!prev_out_valid || prev_out_moved);
+    prev_out_valid = res_out_valid === 1'b1;
+    prev_out_moved = res_out_valid === 1'b1 && res_out_ready === 1'b1;
+    if (!rst_in_n || !tile_rst || samples < 2) begin
+      last_source = NO_SOURCE;
+      return;
+    end
+    if (!fresh || out_beat != 0) return;
+    source = int'(res_out_data[57:50]) >= OWN_SLOTS ? 1 : 0;
+    if (last_source == 0 && source == 0 && up_arrival.size() > 0 && up_arrival[0] <= cycle - 2) begin
+      error($sformatf("own packet with slot %0d went first, although the previous packet was own and an upstream packet waited since cycle %0d",
+                      res_out_data[57:50], up_arrival[0]));
+    end
+    last_source = source;
   endfunction
 
   function automatic void remember();
@@ -564,6 +619,7 @@ module gre_tile_tb;
     #(period_ns / 4.0);
     check_pins();
     check_forward();
+    check_merge();
     watch_results();
     watch_upstream();
     remember();
@@ -713,7 +769,117 @@ module gre_tile_tb;
     wait (!streaming);
   endtask
 
+  function automatic int matrix_with(int sweeps, int skip);
+    int left;
+    left = skip;
+    for (int m = 0; m < matrices; m++) begin
+      if (int'(case_out[BEATS * m][60:58]) == sweeps) begin
+        if (left == 0) return m;
+        left--;
+      end
+    end
+    error($sformatf("case %s has fewer than %0d matrices of %0d sweeps", case_name, skip + 1, sweeps));
+    return 0;
+  endfunction
+
+  function automatic int matrices_with(int sweeps);
+    int count;
+    count = 0;
+    for (int m = 0; m < matrices; m++) count += int'(case_out[BEATS * m][60:58]) == sweeps ? 1 : 0;
+    return count;
+  endfunction
+
+  // a packet sent while a slot is free must be taken
+  task automatic send_taken(int matrix, output int slot, output longint start);
+    int forwarded_before;
+    forwarded_before = forwarded;
+    send(matrix, 1'b1);
+    slot = sent_slot;
+    while (unclassified > 0) @(sampled);
+    start = cycle;
+    if (forwarded != forwarded_before) error($sformatf("packet with slot %0d forwarded although a slot was free", slot));
+  endtask
+
+  task automatic wait_until(longint when);
+    while (cycle < when) @(sampled);
+  endtask
+
+  // both slots finish while the result buffer is full, then leave in the order in which they finished
+  task automatic hold_test();
+    int slots [3];
+    longint starts [3];
+    ready_mode = READY_LOW;
+    send_taken(matrix_with(MAX_SWEEPS, 0), slots[0], starts[0]);
+    wait_cycles(8);
+    send_taken(matrix_with(1, 0), slots[1], starts[1]);
+    wait_until(starts[1] + latency_bound(1));
+    send_taken(matrix_with(1, 1), slots[2], starts[2]);
+    for (int i = 0; i < 3; i++) send_upstream();
+    wait_until(starts[0] + latency_bound(MAX_SWEEPS));
+    own_order = '{slots[1], slots[2], slots[0]};
+    ready_mode = READY_PAUSE;
+    wait_idle();
+    if (own_order.size() != 0) error("results of the hold scenario missing");
+  endtask
+
+  // a slot that stays done while the other slot runs a whole matrix is still offered first
+  task automatic reorder_test();
+    int slots [4];
+    longint starts [4];
+    int results_before;
+    ready_mode = READY_LOW;
+    send_taken(matrix_with(1, 2), slots[0], starts[0]);
+    wait_cycles(8);
+    send_taken(matrix_with(MAX_SWEEPS, 1), slots[1], starts[1]);
+    wait_until(starts[0] + latency_bound(1));
+    send_taken(matrix_with(1, 3), slots[2], starts[2]);
+    wait_until(starts[1] + latency_bound(MAX_SWEEPS));
+    results_before = results;
+    ready_budget = BEATS;
+    ready_mode = READY_BUDGET;
+    while (results == results_before) @(sampled);
+    wait_cycles(20);
+    send_taken(matrix_with(1, 4), slots[3], starts[3]);
+    wait_until(starts[3] + latency_bound(1));
+    own_order = '{slots[2], slots[1], slots[3]};
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    if (own_order.size() != 0) error("results of the reorder scenario missing");
+  endtask
+
+  // two packets into an idle tile, the first header 0 to 47 cycles after the last result, so loads meet every cycle of both frames
+  task automatic phase_test();
+    int slot;
+    longint start;
+    int short_count;
+    short_count = matrices_with(1);
+    for (int offset = 0; offset < FRAME_CYCLES; offset++) begin
+      wait_idle();
+      wait_cycles(offset);
+      send_taken(matrix_with(1, (2 * offset) % short_count), slot, start);
+      send_taken(matrix_with(1, (2 * offset + 1) % short_count), slot, start);
+    end
+  endtask
+
   // the long scenarios run in processes of their own, which keeps each generated process small
+  initial begin
+    @(scenario_start);
+    if (test_name == "hold" || test_name == "reorder" || test_name == "phases") begin
+      case (test_name)
+        "hold": hold_test();
+        "reorder": reorder_test();
+        default: phase_test();
+      endcase
+
+      // then the whole case with merge traffic
+      ready_mode = READY_RANDOM;
+      upstream_on = 1'b1;
+      queue_all();
+      run_stream(0, upstream_sent + 20, 1'b1);
+      scenario_done = 1'b1;
+    end
+  end
+
   initial begin
     @(scenario_start);
     if (test_name == "forward") begin
@@ -766,6 +932,7 @@ module gre_tile_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "forward", "merge", "reset": case_name = "random";
+        "hold", "reorder", "phases": case_name = "thresholds";
         default: case_name = test_name;
       endcase
     end
@@ -815,6 +982,10 @@ module gre_tile_tb;
       "reset": begin
         ready_mode = READY_RANDOM;
         upstream_on = 1'b1;
+        -> scenario_start;
+        wait (scenario_done);
+      end
+      "hold", "reorder", "phases": begin
         -> scenario_start;
         wait (scenario_done);
       end

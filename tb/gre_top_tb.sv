@@ -10,6 +10,7 @@ module gre_top_tb;
   localparam int GROUP_USERS = 8;
   localparam int BATCH_NUMBERS = 8;
   localparam int GROUP_ENTRIES = 32;
+  localparam int RESULT_SLOTS = 256;
   localparam int SEQUENCES = 256;
   localparam int TILE_COLS = 3;
   localparam int PT_STAGES = TILE_COLS;
@@ -145,6 +146,7 @@ module gre_top_tb;
   int record_first [0:MAX_BATCHES-1];
   int record_groups [0:MAX_BATCHES-1];
   int record_group_base [0:MAX_BATCHES-1];
+  int record_users [0:MAX_BATCHES-1];
   int user_record [0:MAX_USERS-1];
   int user_group [0:MAX_USERS-1];
   logic [4:0] expected_flags = '0;
@@ -302,6 +304,7 @@ module gre_top_tb;
     discarding = 1'b0;
     records = 0;
     users = 0;
+    for (int i = 0; i < MAX_BATCHES; i++) record_users[i] = 0;
     for (int word = 0; word < words; word += WORDS_PER_USER) begin
       tag = cov_words[word][15:0];
       for (int i = 0; i < WORDS_PER_USER; i++) begin
@@ -346,6 +349,7 @@ module gre_top_tb;
       group_size++;
       last_in_group = tag[14];
       user_record[users] = records;
+      record_users[records]++;
       user_group[users] = group;
       users++;
       members++;
@@ -981,11 +985,58 @@ module gre_top_tb;
     return open;
   endfunction
 
-  // grp_ready low until the array can take no more, then eig_ready low, then both random
+  function automatic int batches_freed();
+    return best_taken < eig_last_taken ? best_taken : eig_last_taken;
+  endfunction
+
+  // eig words that must have left once grp_ready has been low for long: the batches whose groups fit in the 32 entries
+  function automatic int eig_due();
+    int open;
+    int due;
+    int base;
+    open = 0;
+    due = 0;
+    for (int record = 0; record < passes * records; record++) begin
+      if (record >= BATCH_NUMBERS + batches_freed()) break;
+      base = (record / records) * groups + record_group_base[record % records];
+      for (int j = 0; j < record_groups[record % records]; j++) open += group_done[base + j] ? 0 : 1;
+      if (open > GROUP_ENTRIES) break;
+      due += 2 * record_users[record % records];
+    end
+    return due;
+  endfunction
+
+  // every batch number that is free must have been used once eig_ready has been low for long, unless result slots ran out
+  task automatic check_numbers_used();
+    logic [31:0] data;
+    int launched;
+    int started;
+    int complete;
+    started = 0;
+    complete = 0;
+    launched = 0;
+    for (int record = 0; record < passes * records; record++) begin
+      if (record >= BATCH_NUMBERS + batches_freed() || launched + 1 - eig_taken / 2 > RESULT_SLOTS) break;
+      started++;
+      launched += record_users[record % records];
+      if (launched - eig_taken / 2 <= RESULT_SLOTS) complete++;
+    end
+    if (best_taken < complete) begin
+      error($sformatf("eig_ready low: %0d best words taken, but %0d batches had a batch number and result slots", best_taken, complete));
+    end
+    apb_read(REG_STARTED, data);
+    if (started > 0 && (!data[8] || int'(data[7:0]) != sequence_of(started - 1))) begin
+      error($sformatf("eig_ready low with %0d batches freed: STARTED reads %h, expected batch %0d as the last one started",
+                      batches_freed(), data, started - 1));
+    end
+  endtask
+
+  // grp_ready low until the array can take no more, then eig_ready low until the grp port is idle, then both random
   task automatic stall_phases();
     int quiet;
     int phase;
     int seen;
+    int due;
     phase = 0;
     while (!stream_done || eig_taken < passes * eig_count || best_taken < passes * records) begin
       grp_hold_low = 1'b1;
@@ -997,12 +1048,27 @@ module gre_top_tb;
         else quiet++;
         seen = eig_taken;
       end
-      $display("stall %0d: grp_ready low until cycle %0d, %0d batches have sent eig_last, %0d best words were taken, %0d groups with results are open",
-               phase, cycle, eig_last_taken, best_taken, open_groups());
+      due = eig_due();
+      $display("stall %0d: grp_ready low until cycle %0d, %0d batches have sent eig_last, %0d best words were taken, %0d groups with results are open, %0d eig words taken of %0d due",
+               phase, cycle, eig_last_taken, best_taken, open_groups(), eig_taken, due);
+
+      // the phases repeat until the stream has drained, which a design that failed here may never do
+      if (eig_taken < due) error($sformatf("grp_ready low: %0d eig words taken, but the 32 group entries allow %0d", eig_taken, due));
+      if (errors > 0) finish_run();
       grp_hold_low = 1'b0;
       if (stream_done && eig_taken == passes * eig_count) break;
       eig_hold_low = 1'b1;
-      repeat (2000) @(clk_sampled);
+      quiet = 0;
+      seen = group_taken_total + best_taken;
+      while (quiet < 2500) begin
+        @(clk_sampled);
+        if (group_taken_total + best_taken != seen || !(stream_done || (cov_valid && !cov_ready))) quiet = 0;
+        else quiet++;
+        seen = group_taken_total + best_taken;
+      end
+      $display("stall %0d: eig_ready low until cycle %0d, %0d best words taken", phase, cycle, best_taken);
+      check_numbers_used();
+      if (errors > 0) finish_run();
       eig_hold_low = 1'b0;
       repeat (1500) @(clk_sampled);
       phase++;

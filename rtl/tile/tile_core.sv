@@ -154,10 +154,10 @@ module tile_core
   always_ff @(posedge clk) begin
     if (rst) begin
       older <= 1'b0;
-    end else if (finish[0] && mode[1] != SLOT_DONE) begin
-      older <= 1'b0;
-    end else if (finish[1] && mode[0] != SLOT_DONE) begin
-      older <= 1'b1;
+    end else if (finish[0]) begin
+      older <= mode[1] == SLOT_DONE;
+    end else if (finish[1]) begin
+      older <= mode[0] != SLOT_DONE;
     end
   end
 
