@@ -28,3 +28,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched after placement"
+
+# the scan ports are timed in func as well; the chains are stitched after placement
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -1,0 +1,204 @@
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+proc read_views {vts corner {extra_lefs {}} {extra_libs {}}} {
+  global tech_lef
+  read_lef $tech_lef
+  foreach lef [concat [cell_lefs $vts] $extra_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat [cell_libs $vts $corner] [corner_libs $extra_libs $corner]] {
+    read_liberty $lib
+  }
+}
+
+proc cell_area {{pattern *}} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match $pattern [$master getName]]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# scan flops go in before placement so that placed timing sees them; chains are stitched later
+proc swap_scan_flops {enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $enable
+    incr count
+  }
+  puts "swapped $count flops for scan flops"
+  return $count
+}
+
+proc expand_bus {name} {
+  if {![regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base first last]} {
+    return [list $name]
+  }
+  set step [expr {$last >= $first ? 1 : -1}]
+  set names {}
+  for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+    lappend names "$base\[$bit\]"
+  }
+  return $names
+}
+
+# rows of {edge pin partner} in order along the edge
+proc read_pin_order {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line ,] edge pin partner
+    set pins [expand_bus $pin]
+    set partners [expand_bus $partner]
+    foreach name $pins other [expr {$partner eq "" ? [lrepeat [llength $pins] ""] : $partners}] {
+      lappend rows [list $edge $name $other]
+    }
+  }
+  return $rows
+}
+
+# track centres along an edge that keep clear of the supply straps of the pin layer
+proc free_tracks {start pitch length keepouts margin} {
+  set tracks {}
+  for {set centre $start} {$centre < $length - $margin} {set centre [expr {$centre + $pitch}]} {
+    if {$centre < $margin} continue
+    set clear 1
+    foreach band $keepouts {
+      lassign $band low high
+      if {$centre > $low && $centre < $high} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend tracks [expr {round($centre * 1000) / 1000.0}]
+    }
+  }
+  return $tracks
+}
+
+# keep-out bands of a strap pair repeated at a pitch, widened by the wide-wire spacing and half a pin;
+# pdngen takes the offset to the centre of the first strap
+proc strap_keepouts {origin offset width spacing pitch length clearance} {
+  set bands {}
+  for {set low [expr {$origin + $offset - $width / 2}]} {$low < $length} {set low [expr {$low + $pitch}]} {
+    set high [expr {$low + 2 * $width + $spacing}]
+    lappend bands [list [expr {$low - $clearance}] [expr {$high + $clearance}]]
+  }
+  return $bands
+}
+
+# spread count slots over the tracks, ends included
+proc spread {tracks count} {
+  set available [llength $tracks]
+  if {$count > $available} {
+    error "$count pins need more than the $available free tracks"
+  }
+  set picked {}
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set index [expr {$count == 1 ? $available / 2 : round(double($slot) * ($available - 1) / ($count - 1))}]
+    lappend picked [lindex $tracks $index]
+  }
+  return $picked
+}
+
+proc place_edge_pin {name edge offset layer width height} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_width [um [$die xMax]]
+  set die_height [um [$die yMax]]
+  switch $edge {
+    south { set location [list $offset [expr {$height / 2}]] }
+    north { set location [list $offset [expr {$die_height - $height / 2}]] }
+    west { set location [list [expr {$width / 2}] $offset] }
+    east { set location [list [expr {$die_width - $width / 2}] $offset] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+}
+
+proc corner_libs {libs corner} {
+  return [string map [list ROLE [dict get {SS slow TT typical FF fast} $corner]] $libs]
+}
+
+# extra libraries name their corner's role (slow, typical, fast) as ROLE
+proc load_stage {odb vts corners {extra_libs {}}} {
+  read_db $odb
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat [cell_libs $vts $corner] [corner_libs $extra_libs $corner]] {
+      read_liberty {*}$corner_args $lib
+    }
+  }
+}
+
+# a constraint that names nothing stops the flow
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  set unmatched [regexp -all -line {not found} $log]
+  if {$unmatched} {
+    error "$sdc: names that match nothing ($unmatched)"
+  }
+}
+
+proc report_stage {name} {
+  global build
+  set slack [sta::worst_slack_cmd max]
+  puts [format "%s: wns %.1f ps, tns %.1f ps, cell area %.1f um2, %d instances" $name \
+    [sta::time_sta_ui [expr {min(0, $slack)}]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [cell_area] [llength [[ord::get_db_block] getInsts]]]
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/$name.timing.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$name.drv.rpt
+}
+
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
+# bus bits in index order, scalars as they come
+proc natural_sort {names} {
+  return [lsort -command {apply {{a b} {
+    regexp {^(.*?)(?:\[(\d+)\])?$} $a -> base_a index_a
+    regexp {^(.*?)(?:\[(\d+)\])?$} $b -> base_b index_b
+    if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+    return [expr {($index_a eq "" ? -1 : $index_a) - ($index_b eq "" ? -1 : $index_b)}]
+  }}} $names]
+}

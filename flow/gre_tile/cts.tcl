@@ -1,0 +1,36 @@
+source flow/gre_tile/setup.tcl
+source flow/common.tcl
+set_thread_count $threads
+
+suppress_message STA 1212
+load_stage $build/place.odb $vts $corners $extra_libs
+read_constraints $sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_dont_use $dont_use
+
+# with two corners loaded the tree builder finds no master for its dummy loads (CTS-0118)
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+# a tile in the array sees a few ps less hold than alone
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew > $build/cts.skew.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/cts.hold.rpt
+
+global_connect
+write_db $build/cts.odb

@@ -1,0 +1,45 @@
+source flow/platform.tcl
+
+set design gre_tile
+set build build/gre_tile
+set threads 8
+
+# libraries and constraints
+set vts {L}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set extra_libs {}
+set sdc constraints/gre_tile.func.sdc
+set scan_enable scan_en_in
+
+# synthesis
+set clock_period_ps 1000
+
+# floorplan: outline in um, sized from the first scan netlist; empty to size it again
+set outline {120.96 120.96}
+set utilization 0.58
+set growth 1.10
+set size_x 4.32
+set size_y 8.64
+set core_inset 0.27
+set pin_order flow/gre_tile/pin_order.csv
+set tap_distance 25
+set macro_orients {}
+
+# power grid: width, spacing between the pair, pitch, offset of the first pair
+set rail_width 0.018
+set straps_m5 {0.12 0.072 4.32 0.60}
+set straps_m6 {0.288 0.096 4.32 0.60}
+
+# placement
+set density 0.70
+
+# clock tree and repair
+set corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root BUFx12_ASAP7_75t_L
+set hold_margin 6
+
+# routing
+set min_layer M2
+set max_layer M6
+set min_clock_layer M4

@@ -1,0 +1,35 @@
+source flow/gre_top/setup.tcl
+source flow/common.tcl
+set_thread_count $threads
+
+suppress_message STA 1212
+load_stage $build/pdn.odb $vts SS $extra_libs
+read_constraints $sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_dont_use $dont_use
+
+buffer_ports -inputs -outputs
+
+global_placement -density $density -timing_driven
+estimate_parasitics -placement
+report_stage global_place
+write_db $build/global_place.odb
+
+# case analysis hides the scan enable's load from repair_design, so lift it while the tree is buffered
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+# the placer leaves a few cells deep inside the fenced strip, up to 60 um from its edge
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -verbose
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage place
+
+global_connect
+write_db $build/place.odb
+write_def $build/place.def

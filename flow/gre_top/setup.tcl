@@ -1,0 +1,61 @@
+source flow/platform.tcl
+
+set design gre_top
+set build build/gre_top
+set tile_build build/gre_tile
+set threads 8
+
+# libraries and constraints
+set vts {L}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set extra_lefs [list $sram_lef $tile_build/views/gre_tile.lef]
+set extra_libs [list $sram_lib $tile_build/views/gre_tile_ROLE.lib]
+set sdc constraints/gre_top.func.sdc
+set scan_enable scan_en
+
+# synthesis
+set clock_period_ps 1000
+set blackboxes {gre_tile}
+
+# floorplan
+set utilization 0.52
+set core_inset 0.27
+set channel 8.64
+set strip_channel 10.0
+set array_margin 8.64
+set tap_distance 25
+set macro_halo 2.16
+set macro_orients {fakeram_256x128 {R0 R180 MX MY} gre_tile R0}
+
+# srams: name pattern of each pair, west pair first; outer copy at the die edge
+set sram_pairs {*cov* *eig*}
+set sram_base 4.32
+set sram_edge 8.64
+set sram_gap 30.24
+set min_column 20.736
+
+# south pins, west to east
+set south_groups {
+  {cov_valid cov_ready cov_data*}
+  {clk rst_n pclk presetn scan_en scan_mode scan_in* scan_out* apb_*}
+  {grp_*}
+  {eig_valid eig_ready eig_last eig_data*}
+}
+
+# power grid, continued from the tiles: width, spacing between the pair, pitch, offset of the first pair
+set rail_width 0.018
+set straps_m5 {0.12 0.072 4.32 0.60}
+set straps_m6 {0.288 0.096 4.32 0.60}
+set straps_m7 {0.544 0.256 8.64 2.00}
+set straps_m8 {1.6 0.8 17.28 4.00}
+set straps_m9 {1.6 0.8 17.28 4.00}
+
+# placement
+set density 0.60
+set max_displacement {120 120}
+set repair_tns 20
+
+# routing
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
