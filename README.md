@@ -36,4 +36,4 @@ The project needs the tools of the `chip` machine image: Yosys with read_slang, 
     make tile-place top-place    # synthesis, floorplan, grid and placement of both levels
     make ci                      # the test command: model tests, function sign-off, tile flow, early checks, unit benches
 
-`make ci` takes about 40 minutes on 15 cores, most of it the top's mutant runs and the tile's placement.
+`make ci` took 28 minutes on 15 cores in a clean clone, most of it the top's mutant runs (19 minutes) beside the tile's synthesis and placement.
