@@ -2,9 +2,9 @@ include = "signoff/gre_tile.limits.toml"
 design = "designs/gre_tile.json"
 
 [files]
-synth = "build/gre_tile/1_synth.v"
-odb = "build/gre_tile/6_final.odb"
-gds = "build/gre_tile/6_final.gds"
+synth = "build/gre_tile/synth.v"
+odb = "build/gre_tile/finish.odb"
+gds = "build/gre_tile/gre_tile.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/gre_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/gre_top/1_synth.v"
-odb = "build/gre_top/6_final.odb"
-gds = "build/gre_top/6_final.gds"
+synth = "build/gre_top/synth.v"
+odb = "build/gre_top/finish.odb"
+gds = "build/gre_top/gre_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +20,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "gre_tile"
 lef = "build/gre_tile/views/gre_tile.lef"
-gds = "build/gre_tile/6_final.gds"
+gds = "build/gre_tile/gre_tile.gds"
 lib = { slow = "build/gre_tile/views/gre_tile_slow.lib", typical = "build/gre_tile/views/gre_tile_typical.lib", fast = "build/gre_tile/views/gre_tile_fast.lib" }
 
 [[inserted]]
