@@ -112,8 +112,8 @@ check-cases: $(tile)/place.odb
 	$(call expect_fail,$(PYTHON) scripts/check_pin_alignment.py --tile tests/cases/tile_partner_offset.def --order tests/cases/pin_order_small.csv,$(tile)/case_pins.log,more than one M6 track apart)
 
 pictures:
-	$(PYTHON) flow/picture.py $(tile)/place.def runs/gre_tile_place.png --width 400
-	$(PYTHON) flow/picture.py $(top)/place.def runs/gre_top_place.png --width 500 --lef $(tile)/views/gre_tile.lef
+	$(PYTHON) flow/picture.py $(tile)/place.def runs/gre_tile_place.png --width 360
+	$(PYTHON) flow/picture.py $(top)/place.def runs/gre_top_place.png --width 520 --lef $(tile)/views/gre_tile.lef
 
 early-tile: $(tile)/place.odb
 	signoff run signoff/gre_tile.toml --early $(tile)/place.odb

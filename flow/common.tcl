@@ -10,6 +10,15 @@ proc snap_up {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
+# extra libraries name their corner's role (slow, typical, fast) as ROLE
+proc corner_libs {libs corner} {
+  return [string map [list ROLE [dict get {SS slow TT typical FF fast} $corner]] $libs]
+}
+
 proc read_views {vts corner {extra_lefs {}} {extra_libs {}}} {
   global tech_lef
   read_lef $tech_lef
@@ -21,11 +30,11 @@ proc read_views {vts corner {extra_lefs {}} {extra_libs {}}} {
   }
 }
 
-proc cell_area {{pattern *}} {
+proc cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![string match $pattern [$master getName]]} continue
+    if {[$master isBlock]} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area
@@ -146,11 +155,7 @@ proc place_edge_pin {name edge offset layer width height} {
   place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
 }
 
-proc corner_libs {libs corner} {
-  return [string map [list ROLE [dict get {SS slow TT typical FF fast} $corner]] $libs]
-}
-
-# extra libraries name their corner's role (slow, typical, fast) as ROLE
+# one corner, or several defined by name
 proc load_stage {odb vts corners {extra_libs {}}} {
   read_db $odb
   if {[llength $corners] > 1} {
@@ -187,10 +192,6 @@ proc report_stage {name} {
     [cell_area] [llength [[ord::get_db_block] getInsts]]]
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/$name.timing.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$name.drv.rpt
-}
-
-proc snap_down {value pitch} {
-  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
 }
 
 # bus bits in index order, scalars as they come

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run of a level from a clean build directory. Timing is at
+Each row is one flow run of a level. Timing is at
 SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal
 clocks up to placement. Cell area counts standard cells and taps, without
 macros. Utilization is the project's own measure (``scripts/check_floorplan.py``):
@@ -13,8 +13,11 @@ has run.
 run                            level  stage            WNS (ps)   TNS (ps)    hold    overflow  DRC    cell area   utilization
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========
 :doc:`gre_tile_place_1`        tile   placement        0.0        0.0         -       -         -      7,723 um2   53.0%
-netlist of aa63a07            tile   placement        0.0        0.0         -       -         -      7,791 um2   53.5%
+tile, netlist of aa63a07       tile   placement        0.0        0.0         -       -         -      7,791 um2   53.5%
 :doc:`gre_tile_cts_1`          tile   clock tree       0.0        0.0         6.2     -         -      8,039 um2   55.2%
-:doc:`gre_top_place_1`, bands  top    global place     -91.1      -6,749.7    -       -         -      4,300 um2   -
-:doc:`gre_top_place_1`         top    placement        0.0        0.0         -       -         -      4,366 um2   46.4%
+:doc:`gre_tile_route_1`        tile   global route     -59.9      -17,526.3   -       0         -      8,039 um2   55.2%
+top, middle bands              top    global place     -91.1      -6,749.7    -       -         -      4,300 um2   -
+top, middle column             top    placement        0.0        0.0         -       -         -      4,366 um2   46.4%
+top, strip channel fenced      top    placement        -155.8     -4,157.3    -       -         -      4,436 um2   52.6%
+:doc:`gre_top_place_1`         top    placement        0.0        0.0         -       -         -      4,371 um2   47.0%
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -52,19 +52,52 @@ fence now ends on the row boundary at 93.42 um. Then the placer left one flop,
 west fence, beyond the legalizer's 50 um window (``DPL-0036``). The window is
 now 120 um.
 
+Channels
+--------
+
+Without further guidance the placer put 750 um2 of strip logic into the 10 um
+channel above the strip and 350 um2 into the channels between tiles. A soft
+blockage over the array and the strip channel kept all of it in the strip,
+which then reached 52.6%, but paths across the strip grew long:
+
+.. code-block:: text
+
+   place: wns -155.8 ps, tns -4157.3 ps, cell area 4435.7 um2, 47094 instances
+   Startpoint: _45402_ (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_eig_egress.read_strobe$_SDFF_PN0_
+                               -155.8   slack (VIOLATED)
+
+The startpoint sits at the west edge of the strip (3.2, 40.2 um) and the
+endpoint in the eigenvector pair (345.3, 42.9 um), 340 um apart. The soft
+blockage now covers the tile array only, from the array origin up. The channels
+between tiles stay free of strip logic, and the strip channel holds the cells
+at the pins of tile row 0.
+
+=========================  ============  ====================  ==============
+figure                     no blockage   array and strip       array only
+                                         channel
+=========================  ============  ====================  ==============
+placed WNS (SS)            0.0 ps        -155.8 ps             0.0 ps
+placed TNS (SS)            0.0 ps        -4,157.3 ps           0.0 ps
+cells in strip channel     750 um2       0                     991 um2
+cells between tiles        353 um2       0                     0
+strip utilization          46.4%         52.6%                 47.0%
+=========================  ============  ====================  ==============
+
 Result
 ------
 
 .. code-block:: text
 
    strip: 9252.2 um2 of cells and srams on 17824.1 um2, 51.9% utilization, middle column 41.472 um wide
-   global_place: wns 0.0 ps, tns 0.0 ps, cell area 4293.2 um2, 46586 instances
-   place: wns 0.0 ps, tns 0.0 ps, cell area 4366.3 um2, 46764 instances
+   global_place: wns 0.0 ps, tns 0.0 ps, cell area 4298.4 um2, 46621 instances
+   place: wns 0.0 ps, tns 0.0 ps, cell area 4371.0 um2, 46797 instances
 
-Floorplan and grid take 20 seconds and placement 6.5 minutes on 8 threads. The
-placed strip holds 2,700 um2 of cells, 46.4% with the SRAMs over the 17,985 um2
-usable, because about 1,600 um2 of the top's cells (port buffers, taps and the
-cells next to the tile pins) lie in the margins and channels. The placement
+The worst path runs inside ``u_dispatch``, from ``column[0]`` to
+``end_users[5]``, with 9.0 ps to spare. Floorplan and grid take 20 seconds and
+placement 6 minutes on 8 threads. The strip holds 2,727 um2 of cells, 47.0%
+with the SRAMs over the 17,985 um2 usable, which is below the 52% target
+because a quarter of the top's cells sit in the strip channel. The placement
 checks (``make top-checks``) pass.
 
 ``signoff run signoff/gre_top.toml --early`` on the placed database passes lock,

@@ -97,20 +97,21 @@ Each budget is the share of the period outside the block, in both directions
 of its interface. Every top input is driven by ``BUFx4_ASAP7_75t_L`` and every
 output loads 5 fF.
 
-=======================================================  =========  ===========  ==========
-ports                                                    clock      ``func``     ``shift``
-=======================================================  =========  ===========  ==========
-``cov_valid``, ``cov_data``, ``cov_ready``               ``clk``    400 ps       4000 ps
-``eig_valid``, ``eig_last``, ``eig_data``, ``eig_ready``  ``clk``    500 ps       4000 ps
-``grp_valid``, ``grp_data``, ``grp_ready``               ``clk``    450 ps       4000 ps
-``pt_in``, ``pt_out``                                    ``clk``    500 ps       4000 ps
-``scan_in``, ``scan_out``                                ``clk``    500 ps       4000 ps
-``apb_*``                                                ``pclk``   4000 ps      4000 ps
-=======================================================  =========  ===========  ==========
+=========================================================  =========  ========  =========
+ports                                                      clock      ``func``  ``shift``
+=========================================================  =========  ========  =========
+``cov_valid``, ``cov_data``, ``cov_ready``                 ``clk``    400 ps    4000 ps
+``eig_valid``, ``eig_last``, ``eig_data``, ``eig_ready``   ``clk``    500 ps    4000 ps
+``grp_valid``, ``grp_data``, ``grp_ready``                 ``clk``    450 ps    4000 ps
+``pt_in``, ``pt_out``                                      ``clk``    500 ps    4000 ps
+``scan_in``, ``scan_out``                                  ``clk``    500 ps    4000 ps
+``apb_*``                                                  ``pclk``   4000 ps   4000 ps
+=========================================================  =========  ========  =========
 
-All minimum delays are 0 ps. A pass-through bit enters the top at 500 ps and
-reaches the tile register through one port buffer, so the tile's 600 ps
-budget leaves 100 ps for about 10 um of wire in the margin.
+All minimum delays are 0 ps. The scan ports carry no data in ``func``, and
+their 500 ps only keeps the chain ends timed there. A pass-through bit enters
+the top at 500 ps and reaches the tile register through one port buffer, so
+the tile's 600 ps budget leaves 100 ps for about 10 um of wire in the margin.
 
 Exceptions
 ----------

@@ -3,8 +3,7 @@ Floorplan
 
 The die is a rectangle. Twelve copies of the hardened tile (``gre_tile``) are
 placed in R0 as an array of four rows of three above a control strip on the
-south edge. The
-strip holds the top's own logic and the four SRAMs. Pass-through pins lie on
+south edge. The strip holds the top's own logic and the four SRAMs. Pass-through pins lie on
 the west and east edges, all other top pins on the south edge.
 
 The floorplans are built by ``flow/gre_tile/floorplan.tcl`` and
@@ -133,8 +132,8 @@ the M4 tracks.
 Strip utilization
 -----------------
 
-The top's own standard cells and the SRAMs fill 52% of the usable strip. The
-usable strip is the two SRAM pairs with their logic and a column in the middle
+The usable strip is sized so that the top's own standard cells and the SRAMs
+fill 52% of it. It is the two SRAM pairs with their logic and a column in the middle
 of the die, each of full strip height. The area between them is fenced off by
 placement blockages, and the rows under the blockages are removed, so that no
 tap is left inside. The column width follows from the netlist:
@@ -151,11 +150,16 @@ and ``result_collect`` therefore lie under their columns, and the APB, clock,
 reset and group result logic lies next to its pins. For the first top netlist
 the column is 41.472 um wide.
 
-A soft placement blockage covers the array region between the west and east
-margins. It keeps the strip logic out of the channels during global placement
-and still lets repair and clock buffers be legalized there. Utilization counts
-the standard cells that lie in the strip, so the port buffers in the margins
-and the buffers in the channels are left out.
+A soft placement blockage covers the tile array, from the array origin up and
+between the west and east margins. It keeps the strip logic out of the channels
+between tiles during global placement and still lets repair and clock buffers
+be legalized there. The channel above the strip stays open, because the cells
+that drive and receive the pins of tile row 0 belong next to them. A blockage
+over that channel as well brought the strip to 52.6% but left paths across the
+whole strip 156 ps short at placement. Utilization counts the standard cells
+that lie in the strip, so the cells in the channels and the port buffers in
+the margins are left out. The first placement gave 47.0%, because about a
+quarter of the top's cells sit in the strip channel.
 
 Top pins
 --------
@@ -172,23 +176,23 @@ group result (``grp_*``)                    east part of the middle column
 eigenmodes (``eig_*``)                      over the eigenvector pair
 ==========================================  ===================================
 
-The middle column is split between the two middle groups in proportion to their
-pin counts. Each pass-through pin on M6 sits at the height of the tile pin that it
-feeds or that feeds it.
+The middle column is split between the two middle groups in proportion to
+their pin counts. Each pass-through pin on M6 sits at the height of the tile pin
+that it feeds or that feeds it.
 
 Power grid
 ----------
 
-==========  ===========  ==========  ===========  =========  ==========  ==============
-layer       direction    width (um)  spacing (um)  pitch (um)  offset (um)  level
-==========  ===========  ==========  ===========  =========  ==========  ==============
-M1, M2      rails        0.018       -            0.54       rows        tile, top
-M5          vertical     0.12        0.072        4.32       0.60        tile, top
-M6          horizontal   0.288       0.096        4.32       0.60        tile, top
-M7          vertical     0.544       0.256        8.64       2.00        top
-M8          horizontal   1.6         0.8          17.28      4.00        top
-M9          vertical     1.6         0.8          17.28      4.00        top
-==========  ===========  ==========  ===========  =========  ==========  ==============
+==========  ==========  ==========  ============  ==========  ===========  =========
+layer       direction   width (um)  spacing (um)  pitch (um)  offset (um)  level
+==========  ==========  ==========  ============  ==========  ===========  =========
+M1, M2      rails       0.018       -             0.54        rows         tile, top
+M5          vertical    0.12        0.072         4.32        0.60         tile, top
+M6          horizontal  0.288       0.096         4.32        0.60         tile, top
+M7          vertical    0.544       0.256         8.64        2.00         top
+M8          horizontal  1.6         0.8           17.28       4.00         top
+M9          vertical    1.6         0.8           17.28       4.00         top
+==========  ==========  ==========  ============  ==========  ===========  =========
 
 The spacing is between the VSS and the VDD strap of a pair, and the offset is to
 the centre of the first strap from the core origin. The tile's supply pins are
@@ -203,11 +207,11 @@ Checks
 
 ``scripts/check_floorplan.py`` holds a placed DEF to these rules: the outline
 grid, the utilization (measured as above, from 6 points below the target, for
-the growth still to come, to 2 points above it), pin
-edges and layers, tile orientation, origins and channels, SRAM orientation,
-halves and facing, the south pin groups, the scan ports (two chains a column
-and three in the strip), that every flop is a scan flop but those of the reset
-synchronizers, and the top routing layer in the flow settings.
+the growth still to come, to 2 points above it), pin edges and layers, tile
+orientation, origins and channels, SRAM orientation, halves and facing, the
+south pin groups, the scan ports (two chains a column and three in the strip),
+that every flop is a scan flop but those of the reset synchronizers, and the
+top routing layer in the flow settings.
 ``scripts/check_pin_alignment.py`` checks that every pin of the order file is
 on its edge and on a track, in order, within one track of its partner, and in
 the array within one track of the neighbour's pin and of the top pin that feeds

@@ -7,7 +7,7 @@ read_views $vts SS
 read_verilog $build/synth.v
 link_design $design
 
-swap_scan_flops scan_en_in
+swap_scan_flops $scan_enable
 
 # outline
 set scan_area [cell_area]
@@ -20,6 +20,7 @@ if {[llength $outline]} {
 }
 puts [format "outline %.3f x %.3f um, scan netlist %.1f um2, %.1f%% utilization" \
   $width $height $scan_area [expr {100 * $scan_area / ($width * $height)}]]
+
 # one row of inset keeps the vias of the edge rails inside the die
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_inset $width [expr {$height - $core_inset}]] \
   -site asap7sc7p5t

@@ -14,9 +14,10 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
+
 write_db $build/global_route.odb
 
-detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
 filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
 global_connect

@@ -124,9 +124,9 @@ foreach fence $fences {
   }
 }
 
-# the strip logic stays out of the channels during global placement, which a soft blockage
-# allows, so that repair and clock buffers can still be legalized there
-create_blockage -soft -region [list $array_margin $strip_top [expr {$die_width - $array_margin}] $die_height]
+# the strip logic stays out of the channels between tiles during global placement; a soft blockage
+# still lets repair and clock buffers be legalized there
+create_blockage -soft -region [list $array_margin $array_y [expr {$die_width - $array_margin}] $die_height]
 
 # west and east pins line up with the tile pins that they feed
 set m5_keepouts [strap_keepouts 0 [lindex $straps_m5 3] [lindex $straps_m5 0] [lindex $straps_m5 1] \

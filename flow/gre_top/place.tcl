@@ -6,6 +6,7 @@ suppress_message STA 1212
 load_stage $build/pdn.odb $vts SS $extra_libs
 read_constraints $sdc
 source $platform/setRC.tcl
+# clock nets are estimated as routed on m5 rather than at the platform's average
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_dont_use $dont_use
