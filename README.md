@@ -8,14 +8,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. Both levels are placed; the clock trees, routing, GDS and the full `signoff` runs have not been made yet, so every layout and timing check after placement is open. The RTL is not frozen. The figures below come from commit `d09f051` and its runs.
+Not signed off. Both levels are placed. The tile's clock tree is built, and its first global route has no overflow but misses setup by 60 ps on global-route parasitics. Detailed routing, GDS, views, the top's clock tree and the full `signoff` runs have not been made yet, so every layout and timing check after placement is open. The RTL is not frozen. The figures below come from commit `8bdd948` and the runs it names.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile and top placed with 0.0 ps worst slack, ideal clocks, 5% derates, 30 ps uncertainty | `runs/gre_tile_place_1.rst`, `runs/gre_top_place_1.rst` |
-| hold at FF | met | not run (no clock tree yet) | |
-| skew across tiles and top | 100 ps | not run | |
-| hold buffers | under 8% of cell area | not run | |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile and top placed with 0.0 ps worst slack (ideal clocks, 5% derates, 30 ps uncertainty); tile 0.0 ps after its clock tree and -59.9 ps at its first global route | `runs/gre_tile_place_1.rst`, `runs/gre_top_place_1.rst`, `runs/gre_tile_route_1.rst` |
+| hold at FF | met | tile after its clock tree: 6.2 ps worst hold slack on estimated wires; top not run | `runs/gre_tile_cts_1.rst` |
+| skew across tiles and top | 100 ps | inside the tile 46 ps (registers 192 to 238 ps after the clock pin, SS, estimated wires); across tiles and top not run | `runs/gre_tile_cts_1.rst` |
+| hold buffers | under 8% of cell area | tile 1.5% (617 buffers) after its clock tree; top not run | `runs/gre_tile_cts_1.rst` |
 | SLVT cells | at most 28% | 0% (LVT only) | synthesis of both levels |
 | utilization | tile 58%, top 52% of the strip | tile sized for 58% after 10% growth, 53.0% placed; strip 51.9% at the floorplan | `runs/gre_tile_place_1.rst`, `runs/gre_top_place_1.rst` |
 | channels | at most 10 um | 8.64 um between tiles | floorplan |
