@@ -1,13 +1,14 @@
 Runs
 ====
 
-Each row is one flow run of a level. Timing is at
-SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal
-clocks up to placement. Cell area counts standard cells and taps, without
-macros. Utilization is the project's own measure (``scripts/check_floorplan.py``):
-cell area over row area for the tile, and cells and SRAMs over the usable strip
-for the top. Hold, overflow and DRC are given once the stage that reports them
-has run.
+Each row is one flow run of a level. Timing is at SS (0.63 V, 100 C) with 5%
+derates and 30 ps of setup uncertainty, with ideal clocks up to placement.
+Cell area counts standard cells and taps, without macros or fill. Utilization
+is the project's own measure (``scripts/check_floorplan.py``): cell area over
+row area for the tile, and cells and SRAMs over the usable strip for the top.
+Hold is the worst slack at FF after the flow's own repair (for the routed tile,
+sign-off's), overflow that of global routing, and DRC the detailed router's
+violation count (the kit's deck has not been run yet). A dash marks a figure that the stage does not report.
 
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========
 run                            level  stage            WNS (ps)   TNS (ps)    hold    overflow  DRC    cell area   utilization
@@ -16,6 +17,7 @@ run                            level  stage            WNS (ps)   TNS (ps)    ho
 tile, netlist of aa63a07       tile   placement        0.0        0.0         -       -         -      7,791 um2   53.5%
 :doc:`gre_tile_cts_1`          tile   clock tree       0.0        0.0         6.2     -         -      8,039 um2   55.2%
 :doc:`gre_tile_route_1`        tile   global route     -59.9      -17,526.3   -       0         -      8,039 um2   55.2%
+:doc:`gre_tile_route_1`        tile   routed           -65.3      -6,772.7    -10.7   0         0      8,039 um2   55.2%
 top, middle bands              top    global place     -91.1      -6,749.7    -       -         -      4,300 um2   -
 top, middle column             top    placement        0.0        0.0         -       -         -      4,366 um2   46.4%
 top, strip channel fenced      top    placement        -155.8     -4,157.3    -       -         -      4,436 um2   52.6%
