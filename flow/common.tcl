@@ -30,11 +30,12 @@ proc read_views {vts corner {extra_lefs {}} {extra_libs {}}} {
   }
 }
 
+# standard cells and taps, without macros, fill or decap
 proc cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area

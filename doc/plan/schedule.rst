@@ -163,6 +163,8 @@ Write-back
    * - 44
      - step end: next step, or the slot is done
 
+The eigenvector write controls (slot, rows, columns, re or im) are decoded from the step counter one cycle ahead and registered, because each of them reaches every eigenvector entry of both slots. The step and the slot's mode never change between the cycle before a write and the write itself (a step ends in cycle 44 and a slot starts in cycle 0), and an assertion in ``tile_core`` checks this in every bench run. Each CORDIC lane also has its own copy of the issue controls of the rotation unit, which synthesis is told to keep, so that one register does not drive the operand selects of both lanes.
+
 A phased eigenvector component is written to the 20-bit state without loss. Every step turns the columns of V by a rotation with rounded gain correction, so each column keeps unit norm to within a few LSB and no component grows much beyond 1.0, far inside the Q1.18 range of 2. The largest phased component over the unit test set is 1.000008.
 
 The convergence check reads only the four cross entries of the last step of a sweep. The two pair entries of that step are 0, and ``0 < threshold`` holds exactly when the threshold is not 0, in which case the cross entries decide. With a threshold of 0 no entry passes either way.

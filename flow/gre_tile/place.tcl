@@ -23,7 +23,7 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

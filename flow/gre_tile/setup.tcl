@@ -1,7 +1,7 @@
 source flow/platform.tcl
 
 set design gre_tile
-set build build/gre_tile
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/gre_tile"}]
 set threads 8
 
 # libraries and constraints
@@ -37,9 +37,17 @@ set density 0.70
 set corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
-set hold_margin 6
+# margins for what routing takes from the estimates: 65 ps of setup and 17 ps of hold in the first routed tile
+set setup_margin 50
+set hold_margin 25
 
 # routing
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 set min_layer M2
 set max_layer M6
 set min_clock_layer M4
+
+# repair on the routed tile
+set eco_setup_margin 5
+set eco_hold_margin 8

@@ -15,6 +15,10 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(SYNTH_INCLUD
 setattr -unset init
 hierarchy -check -top $design
 
+# the per-lane copies of the rotation unit's issue controls must survive register merging
+yosys proc
+setattr -set keep 1 w:*_copy %ci1 c:* %i
+
 # adders are left to the kogge-stone carry map and abc, because the kit's full adder cells are slow at ss
 synth -top $design -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 yosys rename -wire

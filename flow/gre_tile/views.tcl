@@ -8,12 +8,21 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "finish"}]
 suppress_message STA 1212
 load_stage $build/$stage.odb $vts $corner
 
+# views after the tree count from its insertion delay
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+
 # write_timing_model counts the clock port's driving cell into every arc, so the views are timed without drivers
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 read_constraints $sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set role [dict get {SS slow TT typical FF fast} $corner]
 file mkdir $build/views

@@ -1,8 +1,8 @@
 source flow/platform.tcl
 
 set design gre_top
-set build build/gre_top
-set tile_build build/gre_tile
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/gre_top"}]
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/gre_tile"}]
 set threads 8
 
 # libraries and constraints
@@ -55,7 +55,24 @@ set density 0.60
 set max_displacement {120 120}
 set repair_tns 20
 
+# clock tree and repair
+set corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root BUFx12_ASAP7_75t_L
+set tile_clock_buffer BUFx12_ASAP7_75t_L
+set pad_buffer BUFx8_ASAP7_75t_L
+set pad_step 20
+set pad_tolerance 10
+set pad_rounds 4
+set skew_allowance 30
+set sram_lead 50
+set sram_wire_delay 0.3
+set sram_rounds 3
+set setup_margin 40
+set hold_margin 25
+
 # routing
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4
+set layer_adjustment 0.25

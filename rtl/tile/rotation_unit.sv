@@ -28,12 +28,7 @@ module rotation_unit
   logic               slot;
   logic               conjugate_b22;
   logic [1:0]         step;
-  logic               second;
-  logic               high;
   logic               imaginary;
-  logic               cross_last;
-  logic [1:0]         col_p;
-  logic [1:0]         col_q;
   logic [1:0][23:0]   issue_x;
   logic [1:0][23:0]   issue_y;
   logic [1:0][1:0]    issue_fold;
@@ -103,17 +98,11 @@ module rotation_unit
     kind <= next_kind;
     slot <= next_slot;
     step <= steps[next_slot];
-    second <= next_second;
-    high <= next_high;
     imaginary <= next_imaginary;
-    cross_last <= next_cross_last;
     conjugate_b22 <= next_imaginary && block_conjugate(steps[next_slot], 1'b1, 1'b1);
     combine <= at(ahead_tick, COMBINE) || at(ahead_tick, COMBINE + 1);
     block <= at(ahead_tick, BLOCK_SCALE) || at(ahead_tick, BLOCK_SCALE + 1);
   end
-
-  assign col_p = pair_p(step, second);
-  assign col_q = pair_q(step, second);
 
   // lane operands; b21 is held conjugated where the step needs it, and b22 is conjugated by swapping its sum and difference
   always_comb begin
@@ -134,38 +123,64 @@ module rotation_unit
     plain_y[0] = b21 - b12;
     plain_x[1] = conjugate_b22 ? plus : minus;
     plain_y[1] = b12 + b21;
+  end
 
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [1:0] row;
-      logic [2:0] entry;
+  // each lane selects its operands with its own copy of the issue controls, because one register cannot drive
+  // both lanes' selects within the period; the flow keeps the copies apart
+  for (genvar lane = 0; lane < 2; lane++) begin : g_issue
+    issue_t     kind_copy;
+    logic       slot_copy;
+    logic [1:0] step_copy;
+    logic       second_copy;
+    logic       high_copy;
+    logic       imaginary_copy;
+    logic       cross_last_copy;
+    logic [1:0] row;
+    logic [2:0] entry;
+    logic [1:0] lane_col_p;
+    logic [1:0] lane_col_q;
 
-      row = {high, lane[0]};
-      entry = block_entry(step, 1'b1, lane[0]);
+    always_ff @(posedge clk) begin
+      kind_copy <= next_kind;
+      slot_copy <= next_slot;
+      step_copy <= steps[next_slot];
+      second_copy <= next_second;
+      high_copy <= next_high;
+      imaginary_copy <= next_imaginary;
+      cross_last_copy <= next_cross_last;
+    end
+
+    assign row = {high_copy, 1'(lane)};
+    assign entry = block_entry(step_copy, 1'b1, 1'(lane));
+    assign lane_col_p = pair_p(step_copy, second_copy);
+    assign lane_col_q = pair_q(step_copy, second_copy);
+
+    always_comb begin
       issue_fold[lane] = 2'b00;
-      case (kind)
+      case (kind_copy)
         ISSUE_A_PHASE: begin
-          issue_x[lane] = a_to_cordic(off_re[slot][entry]);
-          issue_y[lane] = a_to_cordic(off_im[slot][entry]);
-          issue_fold[lane] = phase_fold[0] ^ {1'b0, (lane == 0) ? step == 2'd0 : step != 2'd2};
+          issue_x[lane] = a_to_cordic(off_re[slot_copy][entry]);
+          issue_y[lane] = a_to_cordic(off_im[slot_copy][entry]);
+          issue_fold[lane] = phase_fold[0] ^ {1'b0, (lane == 0) ? step_copy == 2'd0 : step_copy != 2'd2};
         end
         ISSUE_V_PHASE_1, ISSUE_V_PHASE_2: begin
-          if (cross_last) begin
-            issue_x[lane] = a_to_cordic(off_re[slot][block_entry(step, 1'b0, 1'b1)]);
-            issue_y[lane] = a_to_cordic(off_im[slot][block_entry(step, 1'b0, 1'b1)]);
+          if (cross_last_copy) begin
+            issue_x[lane] = a_to_cordic(off_re[slot_copy][block_entry(step_copy, 1'b0, 1'b1)]);
+            issue_y[lane] = a_to_cordic(off_im[slot_copy][block_entry(step_copy, 1'b0, 1'b1)]);
           end else begin
-            issue_x[lane] = v_to_cordic(vec_re[slot][row][col_q]);
-            issue_y[lane] = v_to_cordic(vec_im[slot][row][col_q]);
+            issue_x[lane] = v_to_cordic(vec_re[slot_copy][row][lane_col_q]);
+            issue_y[lane] = v_to_cordic(vec_im[slot_copy][row][lane_col_q]);
           end
-          issue_fold[lane] = phase_fold[second];
+          issue_fold[lane] = phase_fold[second_copy];
         end
         ISSUE_A_PHASE_AGAIN: begin
           issue_x[lane] = out_x[1];
           issue_y[lane] = out_y[1];
-          issue_fold[lane] = phase_fold[1] ^ {1'b0, step == 2'd2};
+          issue_fold[lane] = phase_fold[1] ^ {1'b0, step_copy == 2'd2};
         end
         default: begin
-          issue_x[lane] = v_to_cordic(imaginary ? vec_im[slot][row][col_p] : vec_re[slot][row][col_p]);
-          issue_y[lane] = v_to_cordic(imaginary ? vec_im[slot][row][col_q] : vec_re[slot][row][col_q]);
+          issue_x[lane] = v_to_cordic(imaginary_copy ? vec_im[slot_copy][row][lane_col_p] : vec_re[slot_copy][row][lane_col_p]);
+          issue_y[lane] = v_to_cordic(imaginary_copy ? vec_im[slot_copy][row][lane_col_q] : vec_re[slot_copy][row][lane_col_q]);
         end
       endcase
     end

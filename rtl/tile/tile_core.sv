@@ -197,43 +197,90 @@ module tile_core
   assign diagonal_q = pair_q(step[half], diagonal_second);
 
   // eigenvector write-back: phased columns q1 then q2, then the rotated pairs, rows 0 and 1 before 2 and 3
+  logic [4:0] ahead_tick;
+  logic       ahead_half;
+  logic       next_vector_found;
+  logic       next_vector_write;
+  logic       next_vector_slot;
+  logic       next_vector_high;
+  logic [1:0] next_vector_x_col;
+  logic       next_vector_x_im;
+  logic [1:0] next_vector_y_col;
+  logic       next_vector_y_im;
+
+  assign ahead_tick = (tick == 5'(HALF_FRAME - 1)) ? 5'd0 : tick + 5'd1;
+  assign ahead_half = (tick == 5'(HALF_FRAME - 1)) ? !half : half;
+
   always_comb begin
-    logic       found;
     logic       phase;
     logic       second;
     logic       imaginary;
     logic [1:0] slot_step;
 
-    found = 1'b0;
+    next_vector_found = 1'b0;
     phase = 1'b0;
     second = 1'b0;
     imaginary = 1'b0;
-    vector_high = 1'b0;
-    vector_slot = half;
+    next_vector_high = 1'b0;
+    next_vector_slot = ahead_half;
     for (int n = 0; n < 4; n++) begin
-      if (at(tick, WRITE_PHASE + n)) begin
-        found = 1'b1;
+      if (at(ahead_tick, WRITE_PHASE + n)) begin
+        next_vector_found = 1'b1;
         phase = 1'b1;
         second = n[1];
-        vector_high = n[0];
-        vector_slot = half ^ (WRITE_PHASE + n >= HALF_FRAME);
+        next_vector_high = n[0];
+        next_vector_slot = ahead_half ^ (WRITE_PHASE + n >= HALF_FRAME);
       end
     end
     for (int n = 0; n < 8; n++) begin
-      if (at(tick, WRITE_VECTORS + n)) begin
-        found = 1'b1;
+      if (at(ahead_tick, WRITE_VECTORS + n)) begin
+        next_vector_found = 1'b1;
         second = n >= 4;
         imaginary = n[0];
-        vector_high = n[1];
-        vector_slot = half ^ (WRITE_VECTORS + n >= HALF_FRAME);
+        next_vector_high = n[1];
+        next_vector_slot = ahead_half ^ (WRITE_VECTORS + n >= HALF_FRAME);
       end
     end
-    slot_step = step[vector_slot];
-    vector_write = found && running[vector_slot];
-    vector_x_col = phase ? pair_q(slot_step, second) : pair_p(slot_step, second);
-    vector_y_col = pair_q(slot_step, second);
-    vector_x_im = !phase && imaginary;
-    vector_y_im = phase || imaginary;
+    slot_step = step[next_vector_slot];
+    next_vector_write = next_vector_found && running[next_vector_slot];
+    next_vector_x_col = phase ? pair_q(slot_step, second) : pair_p(slot_step, second);
+    next_vector_y_col = pair_q(slot_step, second);
+    next_vector_x_im = !phase && imaginary;
+    next_vector_y_im = phase || imaginary;
+  end
+
+  // the write-back controls are registered a cycle ahead, since their decode fans out to every vector entry;
+  // step and mode never change between the cycle before a write and the write itself
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vector_write <= 1'b0;
+    end else begin
+      vector_write <= next_vector_write;
+    end
+    vector_slot <= next_vector_slot;
+    vector_high <= next_vector_high;
+    vector_x_col <= next_vector_x_col;
+    vector_x_im <= next_vector_x_im;
+    vector_y_col <= next_vector_y_col;
+    vector_y_im <= next_vector_y_im;
+  end
+
+`ifndef SYNTHESIS
+  logic       vector_due;
+  logic [1:0] due_step;
+  logic       due_running;
+
+  always_ff @(posedge clk) begin
+    vector_due <= !rst && next_vector_found;
+    due_step <= step[next_vector_slot];
+    due_running <= running[next_vector_slot];
+  end
+
+  write_decode_ahead: assert property (@(posedge clk) disable iff (rst)
+    vector_due |-> due_running == running[vector_slot] && (!due_running || due_step == step[vector_slot]));
+`endif
+
+  always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       vector_x[lane] = saturate_v(25'(signed'(out_x[lane])));
       vector_y[lane] = saturate_v(25'(signed'(out_y[lane])));
