@@ -39,8 +39,8 @@ $(tile)/place.odb: $(tile)/pdn.odb flow/gre_tile/place.tcl constraints/gre_tile.
 	$(call run,$(OPENROAD) flow/gre_tile/place.tcl,$(tile)/place.log)
 	grep -E '^(global_place|place):' $(tile)/place.log
 
-# views for the top from the latest tile stage, one corner a session
-TILE_VIEWS_STAGE ?= place
+# views for the top from the finished tile, one corner a session (TILE_VIEWS_STAGE=place starts the top early)
+TILE_VIEWS_STAGE ?= finish
 $(tile)/views/gre_tile.lef $(tile)/views/gre_tile_slow.lib &: $(tile)/$(TILE_VIEWS_STAGE).odb flow/gre_tile/views.tcl
 	$(call run,CORNER=SS STAGE=$(TILE_VIEWS_STAGE) $(OPENROAD) flow/gre_tile/views.tcl,$(tile)/views_slow.log)
 
@@ -54,14 +54,19 @@ tile-views: $(tile)/views/gre_tile.lef $(tile)/views/gre_tile_slow.lib $(tile)/v
 
 tile-place: $(tile)/place.odb
 
-$(tile)/cts.odb: $(tile)/place.odb flow/gre_tile/cts.tcl
+$(tile)/cts.odb: $(tile)/scan.odb flow/gre_tile/cts.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/cts.tcl,$(tile)/cts.log)
 	grep -E '^cts:' $(tile)/cts.log
 
 $(tile)/route.odb: $(tile)/cts.odb flow/gre_tile/route.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/route.tcl,$(tile)/route.log)
 
-$(tile)/finish.odb: $(tile)/route.odb flow/gre_tile/finish.tcl
+# repair on the extracted routed tile, and an incremental route of what it changed
+$(tile)/eco.odb: $(tile)/route.odb flow/eco.tcl
+	$(call run,LEVEL=gre_tile $(OPENROAD) flow/eco.tcl,$(tile)/eco.log)
+	grep -E '^(eco_start|eco):' $(tile)/eco.log
+
+$(tile)/finish.odb: $(tile)/eco.odb flow/gre_tile/finish.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/finish.tcl,$(tile)/finish.log)
 	grep -E '^finish:' $(tile)/finish.log
 
@@ -146,3 +151,6 @@ ci-units:
 
 clean:
 	rm -rf $(tile) $(top)
+
+# stages and checks past placement
+include $(sort $(wildcard mk/*.mk))

@@ -46,11 +46,17 @@ set_input_delay {*}$core -min 0 [get_ports pt_in[*]]
 set_output_delay {*}$core -max 500 [get_ports pt_out[*]]
 set_output_delay {*}$core -min 0 [get_ports pt_out[*]]
 
-# scan data, idle here
-set_input_delay {*}$core -max 500 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 500 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# scan data, idle here; the last chain holds the apb registers, so its ports belong to pclk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 500 [get_ports scan_in[8]]
+set_input_delay {*}$apb -min 0 [get_ports scan_in[8]]
+set_output_delay {*}$apb -max 500 [get_ports scan_out[8]]
+set_output_delay {*}$apb -min 0 [get_ports scan_out[8]]
 
 # apb
 set_input_delay {*}$apb -max 4000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]

@@ -87,7 +87,7 @@ Clocks and reset
      - ``func`` and ``shift``
      - APB slave
 
-Each tile has its own clock tree from its ``clk`` pin. The top's tree runs up the middle vertical channel and branches in the horizontal channels. It balances the 12 tile clock pins, using the tiles' insertion delay from their timing views, with the strip's registers and SRAMs. The SRAM clock pins are clocked about 50 ps early, because their read paths have about 600 ps to spare and their inputs need 50 ps of hold. The skew target across tiles and top is 100 ps.
+Each tile has its own clock tree from its ``clk`` pin. The top's registers get their tree from the tree builder, with the tile and SRAM clock pins taken off the clock net while it runs, because the builder would put them on one tree with the clock gates. The twelve tile clock pins then get a tree built by the flow: a spine on M7 over the middle tile column with a buffer in each horizontal channel, and in each channel a row driver that feeds a leaf buffer under every clock pin of the row. No wire of it is longer than one tile pitch. Delay buffers are then added where whole branches, or registers beside a later clock gate, come early, until the registers of the strip and of the tiles (each tile's clock pin plus the insertion delay of its timing view) lie within the skew allowance. The SRAM clock pins are clocked about 50 ps early, because their read paths have about 600 ps to spare and their inputs need 50 ps of hold. The skew target across tiles and top is 100 ps.
 
 ``rst_n`` asserts asynchronously through ``rst_sync`` and is released synchronously. Registers use synchronous reset from that signal, because ASAP7 scan flops have no asynchronous reset. A clock gate in front of a control register is enabled while reset is asserted, so that the register resets. The reset reaches each tile row through one register stage per tile. Ready outputs are held low while their domain is in reset.
 
@@ -98,6 +98,8 @@ Test
 
 Scan flops replace every register except the reset synchronizers. Clock-gate test enables follow ``scan_en``. Each tile column forms two chains, up through the four tiles on ``scan_up_*``, across a short loop on the north edge of the top tile, and down on ``scan_dn_*``. The strip's core registers form two chains and its APB registers one. ``scan_mode`` bypasses the reset synchronizers. In ``shift`` both clocks run at 10 ns.
 
+.. include:: plan/scan.rst
+
 .. include:: plan/floorplan.rst
 
 .. include:: plan/constraints.rst
@@ -106,3 +108,8 @@ Power
 -----
 
 The tile grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over the tiles and an M8 and M9 mesh, fed from bumps at most 40 um apart on each rail, which the IR analysis models as sources over each bump's footprint. The static IR-drop limit of 3% per rail is shared out as 0.5% in the tile and 2.5% at the top, because the drops of the two levels add and the top's drop at about 2.6 W/mm2 over the array dominates. Each SRAM is taken as 6 mW for IR analysis. Expected power is 200 to 300 mW.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``cdd87a0``, whose tile changes were called for by the first routed tile (the write-back decode and the issue-control copies in the section Step schedule). After it, a change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and the commit that makes it names that reason. Timing that the layout misses after the freeze is repaired in the flow and its ECO stages rather than in the RTL.

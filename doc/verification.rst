@@ -296,3 +296,33 @@ The scan chains are not exercised by these benches (scan enable only). At the ti
 
 In ``gre_top`` both slots of a tile are not done together in practice. That needs the tile's output buffer to stay full while one of its slots is loaded again and runs at least one sweep, about 160 cycles, and the strip drains a column much faster, because the collector serves it within two packets of the other columns and a column holds at most eight packets. The tile bench covers that case in hold and reorder. Likewise, the top runs load a given tile slot in each cycle of its frame only by chance, while the phases run of the tile bench loads both slots in every cycle of their frames.
 
+
+Coverage and mutants
+--------------------
+
+``signoff run ... --only lock,design,bench,coverage,mutants`` on the RTL of commit ``cdd87a0`` gave lines 100% and branches 100% in the tile, and lines 100% and branches 99.4% in the top. The tile benches killed 30 of 30 mutants and 17 of 20 control mutants, the top benches 28 of 30 and 18 of 20. The survivors of that draw are listed below. None has a better test yet, so each stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no run sees it
+   * - tile
+     - 92 and 109: the cycle match that loads ``u_angle.phase_signs`` inverted, or held true
+     - not analysed yet; the sign set may be loaded again with the same value in the cycles around its load
+   * - tile
+     - 106: the identity load of the eigenvectors on load beat 4 moved to beats 2 and 3
+     - equivalent: both place the identity in the state before the slot can run
+   * - top
+     - 8: ``batch_complete`` held low in the ``eig_last`` branch of ``eig_egress``
+     - not analysed yet
+   * - top
+     - 16: the clock of a group-sum clock gate inverted
+     - not analysed yet; the gated registers take their data over several cycles
+   * - top
+     - 94: the choice between two finished slots of a tile inverted
+     - both slots of a tile are not done together at the top (see Not covered); the tile bench kills it
+   * - top
+     - 110: the last-beat match of a slot load held true
+     - not analysed yet

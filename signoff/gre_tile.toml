@@ -1,4 +1,4 @@
-include = "signoff/gre_tile.limits.toml"
+include = ["signoff/gre_tile.limits.toml", "signoff/gre_tile.power.toml"]
 design = "designs/gre_tile.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/gre_top.limits.toml"
+include = ["signoff/gre_top.limits.toml", "signoff/gre_top.power.toml"]
 design = "design.json"
 
 [files]

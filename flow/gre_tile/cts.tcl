@@ -3,7 +3,7 @@ source flow/common.tcl
 set_thread_count $threads
 
 suppress_message STA 1212
-load_stage $build/place.odb $vts $corners $extra_libs
+load_stage $build/scan.odb $vts $corners $extra_libs
 read_constraints $sdc
 source $platform/setRC.tcl
 # clock nets are estimated as routed on m5 rather than at the platform's average
@@ -23,9 +23,13 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-# a tile in the array sees a few ps less hold than alone
+repair_timing -setup -setup_margin $setup_margin
+# a tile in the array sees a few ps less hold than alone, and routing takes some more; the hold
+# buffers of the platform's dont-use list give several times the delay of a plain buffer for their area,
+# which the short hops of the scan chains need
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

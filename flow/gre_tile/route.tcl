@@ -18,7 +18,10 @@ report_stage global_route
 write_db $build/global_route.odb
 
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+filler_placement $fill_cells
 global_connect
 write_db $build/route.odb
+
+# parasitics of the routed tile for the repair that follows, extracted after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef

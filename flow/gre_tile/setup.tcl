@@ -40,6 +40,7 @@ set clock_root BUFx12_ASAP7_75t_L
 # margins for what routing takes from the estimates: 65 ps of setup and 17 ps of hold in the first routed tile
 set setup_margin 50
 set hold_margin 25
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
@@ -51,3 +52,4 @@ set min_clock_layer M4
 # repair on the routed tile
 set eco_setup_margin 5
 set eco_hold_margin 8
+set finish_from eco

@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
 
 # outline: the array sits on the 8.64 um grid, a strip channel above the srams
 set array_y [snap_up [expr {$sram_base + $sram_height + $macro_halo + $strip_channel}] 8.64]
-set strip_top [expr {$array_y - $strip_channel}]
+# the strip ends on a row edge, so that no channel to the array is wider than strip_channel
+set strip_top [snap_up [expr {$array_y - $strip_channel}] 0.27]
 set pitch_x [expr {$tile_width + $channel}]
 set pitch_y [expr {$tile_height + $channel}]
 set die_width [expr {2 * $array_margin + $cols * $pitch_x - $channel}]

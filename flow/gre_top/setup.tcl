@@ -60,6 +60,9 @@ set corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
 set tile_clock_buffer BUFx12_ASAP7_75t_L
+# leaf buffers sit this far below a tile's clock pin, and no tile-tree wire in a channel is longer than the span
+set leaf_offset 2.0
+set max_clock_span 60
 set pad_buffer BUFx8_ASAP7_75t_L
 set pad_step 20
 set pad_tolerance 10
@@ -68,11 +71,22 @@ set skew_allowance 30
 set sram_lead 50
 set sram_wire_delay 0.3
 set sram_rounds 3
+set strip_scan_inputs {scan_in[6] scan_in[7] scan_in[8]}
 set setup_margin 40
-set hold_margin 25
+# scan hops inside one clock leaf have about 20 ps of hold slack, so a larger margin would buffer every one;
+# the routed top is repaired again by its eco stage
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4
 set layer_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# repair on the routed top
+set eco_setup_margin 5
+set eco_hold_margin 5
+set finish_from eco

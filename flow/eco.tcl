@@ -1,0 +1,67 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/common.tcl
+set_thread_count $threads
+
+suppress_message STA 1212
+load_stage $build/route.odb $vts $corners $extra_libs
+set ::clock_tree_built 1
+read_constraints $sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_dont_use $dont_use
+
+# the routed layout as the finish stage extracted it, at both corners; extracting here would drop the
+# router's patches from the database that this stage writes
+foreach corner $corners {
+  read_spef -corner $corner $build/route.spef
+}
+report_stage eco_start
+
+# fixed cells stay where they are; only new and resized cells move
+set fixed {}
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
+  }
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, resized or moved cells are routed again
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build/eco.drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+write_db $build/eco.odb

@@ -1,0 +1,29 @@
+source flow/gre_top/setup.tcl
+source flow/common.tcl
+
+suppress_message STA 1212
+load_stage $build/cts.odb $vts $corners $extra_libs
+set ::clock_tree_built 1
+read_constraints $sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_dont_use $dont_use
+
+# global_route stops on any overflow that it cannot resolve
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+global_route -congestion_report_file $build/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/global_route.hold.rpt
+puts [format "global_route: worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $build/global_route.odb
+
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+write_db $build/route.odb
+
+# parasitics of the routed top for the repair that follows, extracted after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
