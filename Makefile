@@ -20,7 +20,7 @@ includes = $(addprefix -I,$(call json,$(1),inc))
 # logs go to the stage's folder; a failing stage prints its tail
 run = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-.PHONY: all tile-place tile-views top-place tile-cts tile-route tile-finish ci-tile-place top-checks check-cases pictures early-tile early-top clean
+.PHONY: all tile-place tile-views top-place tile-cts tile-route tile-eco tile-finish ci-tile-place top-checks check-cases pictures early-tile early-top clean
 
 all: tile-place top-place
 
@@ -61,18 +61,19 @@ $(tile)/cts.odb: $(tile)/scan.odb flow/gre_tile/cts.tcl
 $(tile)/route.odb: $(tile)/cts.odb flow/gre_tile/route.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/route.tcl,$(tile)/route.log)
 
-# repair on the extracted routed tile, and an incremental route of what it changed
+# repair on the extracted routed tile and an incremental route of what it changed, on demand (make tile-eco)
 $(tile)/eco.odb: $(tile)/route.odb flow/eco.tcl
 	$(call run,LEVEL=gre_tile $(OPENROAD) flow/eco.tcl,$(tile)/eco.log)
 	grep -E '^(eco_start|eco):' $(tile)/eco.log
 
-$(tile)/finish.odb: $(tile)/eco.odb flow/gre_tile/finish.tcl
+$(tile)/finish.odb: $(tile)/route.odb flow/gre_tile/finish.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/finish.tcl,$(tile)/finish.log)
 	grep -E '^finish:' $(tile)/finish.log
 
 tile-cts: $(tile)/cts.odb
 tile-route: $(tile)/route.odb
 tile-finish: $(tile)/finish.odb
+tile-eco: $(tile)/eco.odb
 
 # top
 $(top)/synth.v: $(top_rtl) flow/platform.tcl flow/gre_top/setup.tcl flow/gre_top/synth.tcl
@@ -119,6 +120,7 @@ check-cases: $(tile)/place.odb
 pictures:
 	$(PYTHON) flow/picture.py $(tile)/place.def runs/gre_tile_place.png --width 360
 	$(PYTHON) flow/picture.py $(top)/place.def runs/gre_top_place.png --width 520 --lef $(tile)/views/gre_tile.lef
+	$(PYTHON) flow/render.py $(tile)/gre_tile.gds runs/gre_tile_route.png 360 40,50
 
 early-tile: $(tile)/place.odb
 	signoff run signoff/gre_tile.toml --early $(tile)/place.odb

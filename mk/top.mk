@@ -1,4 +1,4 @@
-.PHONY: top-cts top-route top-finish top-gds tile-gds gds-cases power-sources
+.PHONY: top-eco top-cts top-route top-finish top-gds tile-gds gds-cases power-sources
 
 # top stages past placement
 $(top)/cts.odb: $(top)/scan.odb flow/gre_top/cts.tcl $(tile)/views/gre_tile_slow.lib $(tile)/views/gre_tile_fast.lib
@@ -13,10 +13,12 @@ $(top)/eco.odb: $(top)/route.odb flow/eco.tcl
 	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl,$(top)/eco.log)
 	grep -E '^(eco_start|eco):' $(top)/eco.log
 
-$(top)/finish.odb: $(top)/eco.odb flow/gre_top/finish.tcl
+# the top finishes from its routed database; its eco stage is run on demand (make top-eco)
+$(top)/finish.odb: $(top)/route.odb flow/gre_top/finish.tcl
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/finish.tcl,$(top)/finish.log)
 	grep -E '^finish:' $(top)/finish.log
 
+top-eco: $(top)/eco.odb
 top-cts: $(top)/cts.odb
 top-route: $(top)/route.odb
 top-finish: $(top)/finish.odb

@@ -22,4 +22,15 @@ top, middle bands              top    global place     -91.1      -6,749.7    - 
 top, middle column             top    placement        0.0        0.0         -       -         -      4,366 um2   46.4%
 top, strip channel fenced      top    placement        -155.8     -4,157.3    -       -         -      4,436 um2   52.6%
 :doc:`gre_top_place_1`         top    placement        0.0        0.0         -       -         -      4,371 um2   47.0%
+tile, cdd87a0                  tile   placement        0.0        0.0         -       -         -      7,716 um2   53.0%
+:doc:`gre_tile_route_2`        tile   clock tree       -2.1       -8.3        -       -         -      8,392 um2   57.6%
+:doc:`gre_tile_route_2`        tile   global route     -47.5      -583.0      -       0         -      8,392 um2   57.6%
+:doc:`gre_tile_route_2`        tile   routed           -32.1      -307.2      -16.6   0         0      8,392 um2   57.6%
+top, hand-built row buffers    top    global route     -137.9     -10,787.7   -300.4  0         -      5,021 um2   -
+top, spine over middle column  top    global route     -89.9      -6,301.0    -254.6  0         -      5,240 um2   -
+top, pads on each branch       top    clock tree       -58.6      -386.6      -       -         -      5,265 um2   -
+top, shared pads, 25 ps hold   top    clock tree       -15.0      -86.8       -       -         -      5,185 um2   -
+top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.0     0         -      5,185 um2   -
+:doc:`gre_top_route_1`         top    clock tree       -86.4      -4,653.7    -       -         -      4,699 um2   -
+:doc:`gre_top_route_1`         top    global route     -78.6      -6,118.8    -5.2    0         -      4,699 um2   -
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -35,3 +35,31 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# clock-domain crossings between clk and pclk, and the asynchronous resets (doc/plan.rst, Clocks and reset)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_handshake.ack", "u_apb_regs.u_handshake.request"]
+reason = "the four-phase handshake levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_handshake.request_data", "u_apb_regs.u_handshake.request_sequence"]
+reason = "held by the APB side from a request until its acknowledge returns; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_handshake.response_data", "u_apb_regs.u_handshake.ack_sequence"]
+reason = "held by the core from an acknowledge until the next request; the APB side takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.stage", "u_apb_regs.u_core_reset_sync.stage1"]
+reason = "rst_n asserts at once and is released through the core reset synchronizer; the APB side sees it through its own two-flop pclk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_rst_sync.stage"]
+reason = "presetn asserts at once and is released through the APB reset synchronizer"

@@ -51,6 +51,7 @@ module gre_tile_tb;
   logic rst_out_n;
   logic scan_en_in = 1'b0;
   logic scan_en_out;
+  int   scan_settle = 0;
   logic [1:0] scan_up_in = '0;
   logic [1:0] scan_up_out;
   logic [1:0] scan_dn_in = '0;
@@ -413,9 +414,13 @@ module gre_tile_tb;
   endfunction
 
   // checks, just before the rising edge
+  // a high scan enable shifts the chains of a scan netlist, so the registered outputs are not judged until the
+  // reset stage and the registers behind it have loaded again
   function automatic void check_pins();
     if (scan_en_out !== scan_en_in) error($sformatf("scan_en_out %b with scan_en_in %b", scan_en_out, scan_en_in));
-    if (samples < 2) return;
+    if (scan_settle > 0) scan_settle--;
+    if (scan_en_in) scan_settle = 3;
+    if (samples < 2 || scan_settle > 0) return;
     if (pt_out !== prev_pt) error($sformatf("pt_out %h, expected pt_in of one cycle before %h", pt_out, prev_pt));
     if (rst_out_n !== prev_rst) error($sformatf("rst_out_n %b, expected rst_in_n of one cycle before %b", rst_out_n, prev_rst));
     if (!tile_rst) begin

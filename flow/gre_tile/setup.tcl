@@ -52,4 +52,4 @@ set min_clock_layer M4
 # repair on the routed tile
 set eco_setup_margin 5
 set eco_hold_margin 8
-set finish_from eco
+set finish_from route

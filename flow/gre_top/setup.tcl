@@ -74,7 +74,7 @@ set sram_rounds 3
 set strip_scan_inputs {scan_in[6] scan_in[7] scan_in[8]}
 set setup_margin 40
 # scan hops inside one clock leaf have about 20 ps of hold slack, so a larger margin would buffer every one;
-# the routed top is repaired again by its eco stage
+# the eco stage can repair the routed top again
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -89,4 +89,4 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 # repair on the routed top
 set eco_setup_margin 5
 set eco_hold_margin 5
-set finish_from eco
+set finish_from route
