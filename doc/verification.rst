@@ -86,6 +86,8 @@ The bench drives the south side as the strip does: five-beat packets in consecut
    * - scan enable
      - ``scan_en_out`` equals ``scan_en_in`` in every cycle. ``scan_en_in`` is pulsed three times during the first reset.
 
+The bench raises ``scan_en_in`` twice while the tile is held in reset, to check the feed-through to ``scan_en_out``. A scan netlist shifts its chains on those edges, so the pass-through, ``rst_out_n`` and the valid and ready checks skip the sample with the enable high and the two after it, until the reset stage and the registers behind it have loaded again.
+
 The bench stops driving ``cov_in`` and ``res_in`` when it lowers ``rst_in_n`` and holds ``res_out_ready`` low for that cycle and the next, as the strip's receiver does. The first packet after a reset has its header on ``cov_in`` in the first cycle after the tile's own reset, which is the second cycle after ``rst_in_n`` rises.
 
 Latency bound
