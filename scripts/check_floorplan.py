@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed tile or top DEF to the floorplan and scan targets of the specification."""
 
+import math
 import argparse
 import csv
 import glob
@@ -247,7 +248,8 @@ def check_top(design, masters, args, failures):
                 failures.append("channel of %.3f um between %s and %s" % (gap, name, other[0]))
     if tiles:
         array_y = min(tile[2] for tile in tiles.values())
-        strip_top = array_y - TOP["strip_channel"]
+        # the floorplan ends the strip on the first row edge at or above the strip channel
+        strip_top = math.ceil((array_y - TOP["strip_channel"]) / 0.27 - 1e-9) * 0.27
     else:
         failures.append("no tiles")
         strip_top = y1
