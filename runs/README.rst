@@ -8,7 +8,7 @@ is the project's own measure (``scripts/check_floorplan.py``): cell area over
 row area for the tile, and cells and SRAMs over the usable strip for the top.
 Hold is the worst slack at FF after the flow's own repair (for the routed tile,
 sign-off's), overflow that of global routing, and DRC the detailed router's
-violation count (the kit's deck has not been run yet). A dash marks a figure that the stage does not report.
+violation count (for the top's stopped detailed route, that of its first pass). A dash marks a figure that the stage does not report.
 
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========
 run                            level  stage            WNS (ps)   TNS (ps)    hold    overflow  DRC    cell area   utilization
@@ -33,4 +33,5 @@ top, shared pads, 25 ps hold   top    clock tree       -15.0      -86.8       - 
 top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.0     0         -      5,185 um2   -
 :doc:`gre_top_route_1`         top    clock tree       -86.4      -4,653.7    -       -         -      4,699 um2   -
 :doc:`gre_top_route_1`         top    global route     -78.6      -6,118.8    -5.2    0         -      4,699 um2   -
+:doc:`gre_top_route_1`         top    detailed route   -          -           -       0         8,556  4,699 um2   -
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -76,3 +76,51 @@ endpoint below its 8 ps margin:
 
 The incremental detailed route ran its first pass over the whole tile again
 (about 12 minutes) and then left one violation through its later iterations.
+
+The ECO database was not used: its filler step had not ended after 15 minutes
+and it held one M1 spacing violation, so the tile finishes from its routed
+database. The ECO stage stays in the flow as ``make tile-eco``.
+
+Sign-off
+--------
+
+``signoff run signoff/gre_tile.toml --record`` on the routed tile, views and
+GDS (29 minutes with ``-j 6``; figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 525 s
+           fail slew/func/FF: 23 pins over; worst place6670/A 0.3517 ns (at most 0.32), _103534_/A2 0.3516 ns (at most 0.32)
+   FAIL  slack        27 of 30 items passed, 530 s
+           fail setup/func/SS: -0.032145 ns (at least 0), ...; 24 of 9695 endpoints miss, by 0.3051 ns in all
+           fail hold/func/FF: -0.017356 ns (at least 0), res_in_valid to u_chain.u_skid.write_pointer$_SDFF_PN0_/D; 1 of 9695 endpoints miss
+   PASS  power        3 of 3 items passed, 683 s
+   PASS  ir           2 of 2 items passed, 1280 s
+   PASS  routing      6 of 6 items passed, 1302 s
+   PASS  gatesim      20 of 20 items passed, 1393 s
+   FAIL  rtl          4 of 5 items passed, 1487 s
+   PASS  mutants      2 of 2 items passed, 1754 s
+   PASS  drc          3 of 3 items passed, 1756 s
+   SIGNOFF FAIL gre_tile (not signed off): 23 passed; failed: rtl, slack, electrical
+
+=========================  ==========================================
+figure                     routed tile
+=========================  ==========================================
+setup slack, SS            -32.1 ps (24 endpoints)
+hold slack, FF             -17.4 ps (1 endpoint)
+clock latency, skew        188 ps mean at SS, 24.7 ps skew, 13.6 ps slew
+power (bench run quadrants) 23.7 mW, 5.0 mW of it in the clock
+static IR drop             0.25% (1.7 mV), against 0.5%
+DRC, LVS                   0 violations, pass
+=========================  ==========================================
+
+A first run of the same check failed gatesim, power and IR as well: the tile
+bench raised ``scan_en_in`` during reset to check its feed-through, and the
+scan netlist shifted its chains on those edges. The bench now skips its
+registered-output checks for three samples after a high scan enable.
+
+``rtl`` matches 551 RTL registers with no partner in the final netlist (among
+them the rotation unit's ``step`` and ``kind``, which synthesis merged into the
+lane 0 copies, and bits of the lane pipelines) and 538 final registers with none
+in the RTL; ``equiv`` of the final netlist with the synthesized one passes. The
+match has not been traced further.

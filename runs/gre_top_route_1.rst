@@ -82,3 +82,22 @@ The setup misses at the clock tree and at global routing are port paths
 (``scan_in`` to the bottom tiles' ``scan_up_in``, ``grp_ready``) and the group
 sum path in ``u_group_accum``, which runs from a state register through four
 buffer levels of 28 to 65 loads and is 987 ps long.
+
+Detailed routing on 6 threads took 61 minutes for its first pass, which ended
+with 8,556 violations, and had reached 30% of its second pass (6,581
+violations) after another 23 minutes, at about a third of the tile's rate per
+pass. It was stopped there, so this run has no routed database, GDS or
+sign-off run of the top:
+
+.. code-block:: text
+
+   Completing 100% with 5865 violations.
+   elapsed time = 01:00:47, memory = 10353.25 (MB).
+   [INFO DRT-0199]   Number of violations = 8556.
+   Completing 30% with 6581 violations.
+   elapsed time = 00:22:52, memory = 10972.62 (MB).
+
+Not run on the top yet: detailed routing to the end, the finish stage, GDS,
+``signoff``, flat timing and skew on final files, and the IR analysis. The
+crossings check passed on the clock-tree database (a configuration under
+``build/`` pointing at ``cts.odb``).

@@ -8,19 +8,19 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. Both levels have been through scan stitching, clock trees and routing. The tile is routed with no router violations and has its GDS, LEF and Liberty views. Its routed timing still misses setup and hold by a few tens of ps, and its full `signoff` run is recorded in `runs/signoff.csv`. The top is placed, stitched and clocked, and its global route has no overflow. Its detailed route, GDS and full `signoff` run were not finished when these figures were taken. The RTL is frozen at commit `cdd87a0` (see the plan, section RTL freeze). Open items stand in `signoff/pending`.
+Not signed off. Both levels have been through scan stitching, clock trees and routing. The tile is routed with no router violations and has its GDS, LEF and Liberty views. Its full `signoff` run passes 23 checks, DRC, LVS, equivalence, power and IR among them, and fails slack (setup -32.1 ps, hold -17.4 ps), electrical (slew on up to 23 pins) and rtl (register match); its figures are in `runs/signoff.csv`. The top is placed, stitched and clocked, and its global route has no overflow. Its detailed route was stopped after its first pass (8,556 violations, 61 minutes on 6 threads), so the top has no routed database, GDS or `signoff` run yet. The RTL is frozen at commit `cdd87a0` (see the plan, section RTL freeze). Open items stand in `signoff/pending`.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile routed: -32.1 ps worst setup slack (TNS -307.2 ps) on extracted parasitics; top: -86.4 ps after its clock tree, -78.6 ps at global route | `runs/gre_tile_route_2.rst`, `runs/gre_top_route_1.rst` |
-| hold at FF | met | tile routed: -16.6 ps on `res_in_valid`; top at global route: -5.2 ps | `runs/gre_tile_route_2.rst`, `runs/gre_top_route_1.rst` |
-| skew across tiles and top | 100 ps | top clock tree on estimated wires: registers of strip and tiles (tile pin plus view insertion) 891 to 941 ps at SS; flat measurement not run on final files | `runs/gre_top_route_1.rst` |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile routed: -32.1 ps worst setup slack on 24 endpoints at sign-off; top: -86.4 ps after its clock tree, -78.6 ps at global route | `runs/gre_tile_route_2.rst`, `runs/gre_top_route_1.rst` |
+| hold at FF | met | tile routed: -17.4 ps on `res_in_valid` at sign-off; top at global route: -5.2 ps | `runs/gre_tile_route_2.rst`, `runs/gre_top_route_1.rst` |
+| skew across tiles and top | 100 ps | tile 24.7 ps at sign-off; top clock tree on estimated wires: registers of strip and tiles (tile pin plus view insertion) 891 to 941 ps at SS; flat measurement not run on final files | `runs/gre_top_route_1.rst` |
 | hold buffers | under 8% of cell area | tile 6.20% (5,066 cells), top 2.05% (829 cells) after the clock tree | `scripts/check_layout_shares.py hold` on `finish.def` (tile) and `cts.odb` (top) |
 | SLVT cells | at most 28% | 0% (LVT only) | `scripts/check_layout_shares.py vt` |
 | utilization | tile 58%, top 52% of the strip | tile 57.6% routed; strip 47.0% at placement | `scripts/check_layout_shares.py utilization`, `runs/gre_top_place_1.rst` |
 | channels | at most 10 um | 8.64 um between tiles, 9.99 um from the strip to the array | floorplan, `runs/gre_top_route_1.rst` |
 | layers | tile M1-M6, top M1-M7, power M8-M9 | as set in the flow | `flow/*/setup.tcl` |
-| static IR drop | 0.5% tile, 2.5% top | tile: see `runs/signoff.csv`; top not run | `signoff run signoff/gre_tile.toml` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.25% (1.7 mV at 23.7 mW); top not run | `signoff run signoff/gre_tile.toml`, `runs/gre_tile_route_2.rst` |
 | throughput at twelve tiles | one covariance per 40 cycles | 38.0 cycles per user (29.8 at sixteen tiles) | top bench, workload run |
 | size | about 450,000 cells | about 810,000 (12 x 65,362 + 25,900 at synthesis) | synthesis; see doc/plan.rst, Size |
 | bench, coverage, mutants | pass | pass at both levels: lines 100%, branches 100% (tile) and 99.4% (top), mutants 30 of 30 and 17 of 20 (tile), 28 of 30 and 18 of 20 (top) | `signoff run ... --only lock,design,bench,coverage,mutants` on `cdd87a0` |
