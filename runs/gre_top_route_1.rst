@@ -3,7 +3,9 @@ gre_top, first clock tree and route
 
 The top was placed again with the strip ending on a row edge, so that the
 channel from the strip to the tile array is 9.99 um (it was 10.26 um with the
-strip fences snapped down). Placement met timing with ideal clocks:
+strip fences snapped down), and the strip holds 47.3% of cells and SRAMs over
+its usable area (``scripts/check_floorplan.py``). Placement met timing with
+ideal clocks:
 
 .. code-block:: text
 

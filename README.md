@@ -17,7 +17,7 @@ Not signed off. Both levels have been through scan stitching, clock trees and ro
 | skew across tiles and top | 100 ps | tile 24.7 ps at sign-off; top clock tree on estimated wires: registers of strip and tiles (tile pin plus view insertion) 891 to 941 ps at SS; flat measurement not run on final files | `runs/gre_top_route_1.rst` |
 | hold buffers | under 8% of cell area | tile 6.20% (5,066 cells), top 2.05% (829 cells) after the clock tree | `scripts/check_layout_shares.py hold` on `finish.def` (tile) and `cts.odb` (top) |
 | SLVT cells | at most 28% | 0% (LVT only) | `scripts/check_layout_shares.py vt` |
-| utilization | tile 58%, top 52% of the strip | tile 57.6% routed; strip 47.0% at placement | `scripts/check_layout_shares.py utilization`, `runs/gre_top_place_1.rst` |
+| utilization | tile 58%, top 52% of the strip | tile 57.6% routed; strip 47.3% at placement, within the check's 6-point allowance below 52% | `scripts/check_layout_shares.py utilization`, `scripts/check_floorplan.py` |
 | channels | at most 10 um | 8.64 um between tiles, 9.99 um from the strip to the array | floorplan, `runs/gre_top_route_1.rst` |
 | layers | tile M1-M6, top M1-M7, power M8-M9 | as set in the flow | `flow/*/setup.tcl` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.25% (1.7 mV at 23.7 mW); top not run | `signoff run signoff/gre_tile.toml`, `runs/gre_tile_route_2.rst` |
