@@ -24,7 +24,7 @@ Not signed off. Both levels have been through scan stitching, clock trees and ro
 | throughput at twelve tiles | one covariance per 40 cycles | 38.0 cycles per user (29.8 at sixteen tiles) | top bench, workload run |
 | size | about 450,000 cells | about 810,000 (12 x 65,362 + 25,900 at synthesis) | synthesis; see doc/plan.rst, Size |
 | bench, coverage, mutants | pass | pass at both levels: lines 100%, branches 100% (tile) and 99.4% (top), mutants 30 of 30 and 17 of 20 (tile), 28 of 30 and 18 of 20 (top) | `signoff run ... --only lock,design,bench,coverage,mutants` on `cdd87a0` |
-| scan | every chain shifts | tile 4 chains and top 9 chains pass the shift simulation on the stitched netlists | `make scan-sim-tile scan-sim-top` |
+| scan | every chain shifts | tile 4 chains and top 9 chains pass the shift simulation on the stitched netlists, and the top's 9 again on its clock-tree netlist with the strip chains restitched | `make scan-sim-tile scan-sim-top`, `make SCAN_STAGE=cts scan-sim-top` |
 | four-state | no control output unknown after reset | pass on the RTL | `make check-fourstate` |
 
 The locked throughput goal of 30 cycles per user holds for sixteen tiles; at the twelve tiles set from the first synthesis the requirements accept 40, and the row stays open in `signoff/pending`.
