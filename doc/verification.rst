@@ -13,11 +13,11 @@ Two self-checking testbenches check the design against :doc:`interface` and the 
    * - ``gre_tile_tb``
      - ``gre_tile``
      - ``tb/gre_tile_tb.sv``
-     - quadrants, random, corners, thresholds, forward, merge, reset, hold, phases
+     - quadrants, random, corners, thresholds, forward, merge, reset, hold, phases, reorder
    * - ``gre_top_tb``
      - ``gre_top`` with its default parameters (twelve tiles, four rows of three)
      - ``tb/gre_top_tb.sv``
-     - workload, batches, small, lastfirst, stalls, tagerr, rank1, config, apbreset, corereset, apbreset_alone
+     - workload, batches, small, lastfirst, stalls, tagerr, rank1, config, apbreset, corereset, apbreset_alone, phases
 
 Both benches are run by ``signoff run signoff/gre_tile.toml --only design,bench`` and ``signoff run signoff/gre_top.toml --only design,bench``.
 
@@ -272,6 +272,11 @@ The first and the last of these are checked on alternate trials. A ``STATUS`` re
      - As batches, with six ``presetn`` pulses of 33 to 43 ns during reads and writes. At each release a ``THRESHOLD`` read starts in the first ``pclk`` cycle, followed by an ``ID`` read.
      - traffic unaffected, and the read after ``presetn`` returns the shadow value without PSLVERR
      -
+   * - phases
+     - phases
+     - As workload, with the first word of each batch sent 387 cycles (eight frames and three cycles) after that of the batch before. Each batch holds one user for every tile slot, so every slot is loaded once per batch, three cycles later in its frame than in the batch before. Over the 16 batches each slot is loaded in every third cycle of its frame, and some of these loads have their beats on both sides of the frame boundary.
+     -
+     -
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
@@ -302,7 +307,11 @@ In ``gre_top`` both slots of a tile are not done together in practice. That need
 Coverage and mutants
 --------------------
 
-``signoff run ... --only lock,design,bench,coverage,mutants`` on the RTL of commit ``cdd87a0`` gave lines 100% and branches 100% in the tile, and lines 100% and branches 99.4% in the top. The tile benches killed 30 of 30 mutants and 17 of 20 control mutants, the top benches 28 of 30 and 18 of 20. The survivors of that draw are listed below. None has a better test yet, so each stays open.
+``signoff run ... --only lock,design,bench,coverage,mutants`` on the RTL of commit ``cdd87a0`` gave lines 100% and branches 100% in the tile, and lines 100% and branches 99.4% in the top, before the top bench had its phases run.
+
+The mutant figures come from ``signoff run signoff/gre_tile.toml --only lock,design,bench,mutants -j 4`` and ``signoff run signoff/gre_top.toml --only lock,design,bench,mutants -j 4``, run on the frozen RTL with the runs of this document. The tile benches killed 30 of 30 mutants and 17 of 20 control mutants, the top benches 28 of 30 and 19 of 20. The phases run of the top bench kills top mutant 110, which lets slot 0 of tile ``g_row[2].g_col[2]`` leave the free state on beat 0 of its load. A load whose beats straddle the slot's frame boundary then starts a frame early and reads entries that have not been loaded yet, and the other runs load a slot in those cycles only by chance.
+
+The survivors of that draw are listed below with the numbers that the mutant check gives them. An equivalent mutant changes no output for any input, for the reason given, and no test can kill it.
 
 .. list-table::
    :header-rows: 1
@@ -311,20 +320,17 @@ Coverage and mutants
      - mutant
      - why no run sees it
    * - tile
-     - 92 and 109: the cycle match that loads ``u_angle.phase_signs`` inverted, or held true
-     - not analysed yet; the sign set may be loaded again with the same value in the cycles around its load
+     - 92 and 109: the cycle match that loads the pair 1 direction set of stage 8 inverted (92), or that of stage 1 held true (109), in ``u_angle.phase_signs``
+     - Equivalent. The operand registers hold a_pq from the state read, and the fold selects pair 2 only in cycle 2. Stage k therefore carries the phase vector of pair 1 in cycle k + 1 and again in cycles k + 3 to k + 8. The lanes use the pair 1 signs of stage k only as loaded at the end of cycles k + 6 to k + 8, and both mutants load them from that same vector there.
    * - tile
-     - 106: the identity load of the eigenvectors on load beat 4 moved to beats 2 and 3
-     - equivalent: both place the identity in the state before the slot can run
+     - 106: the identity load of the eigenvectors of slot 0 moved from load beat 4 to beats 2 and 3
+     - Equivalent. The beats of a packet reach one slot in order and the slot stays free until its beat 4, so both versions hold the identity from beat 4 on. Until then the result port does not read the slot, its write-back is disabled because it does not run, and the two slots never share a unit in one cycle.
    * - top
-     - 8: ``batch_complete`` held low in the ``eig_last`` branch of ``eig_egress``
-     - not analysed yet
+     - 8: ``batch_complete`` held low in the ``eig_last`` branch of ``eig_egress``, so that ``active`` falls when the first word of the batch is taken
+     - Equivalent. ``active`` only gates the start of the batch at the pointer, which also needs that batch's ended flag. The flag is cleared when the batch starts and cannot be set again before its ``eig_last`` word is taken, because its batch number is not given out again until then.
    * - top
-     - 16: the clock of a group-sum clock gate inverted
-     - not analysed yet; the gated registers take their data over several cycles
+     - 16: the clock of the sum and result count gate of group entry 25 inverted
+     - Equivalent in simulation without delays. The registers then load at the falling edge of ``clk`` the values that they would load at the next rising edge, because their inputs come from registers, and nothing reads the entry at that rising edge. A rate of the same entry comes at most once in five cycles, the group word is loaded two or more cycles after the last add, and an entry is opened only after its group word was taken. A netlist with delays shows the change as a half-cycle path, which is left to timing analysis.
    * - top
-     - 94: the choice between two finished slots of a tile inverted
-     - both slots of a tile are not done together at the top (see Not covered); the tile bench kills it
-   * - top
-     - 110: the last-beat match of a slot load held true
-     - not analysed yet
+     - 94: the choice between two finished slots of tile ``g_row[2].g_col[2]`` inverted
+     - The choice matters only while both slots of the tile are done, which does not happen in ``gre_top`` (see Not covered). The tile bench kills the same change in its hold and reorder runs.

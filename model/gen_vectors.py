@@ -412,6 +412,31 @@ def config_case():
     return case
 
 
+# one user for each tile slot, eight to a column
+PHASE_USERS = 24
+TWO_SWEEP_USERS = 3
+
+
+def phases_case():
+    rng = random.Random(209)
+    config = Config(threshold=0x0400, layer_power0=0x1000, layer_power1=0x0C00, inv_noise=0x0800)
+    case = TopCase(
+        "phases",
+        "sixteen batches of one user per tile slot, the first user of each column after two sweeps and the others "
+        "after one, which the phases run sends 387 cycles apart",
+    )
+
+    # the bottom slot of each column is held for two sweeps, so that the column's last user still finds it busy
+    for _ in range(16):
+        users = random_users(rng, [8] * (PHASE_USERS // 8))
+        for position, user in enumerate(users):
+            wanted = 2 if position < TWO_SWEEP_USERS else 1
+            while sweeps_of(users[position], config.threshold) != wanted:
+                users[position] = User(user.tag, *matrices.from_complex(matrices.random_psd(rng, rank=rng.randint(1, 4))))
+        case.batches.append(PlannedBatch(config, users))
+    return case
+
+
 def top_stream(case):
     words = []
     configs = []
@@ -565,7 +590,9 @@ def readme(tile_rows, top_rows):
 
 
 TILE_CASES = (quadrant_case, random_case, corner_case, threshold_case)
-TOP_CASES = (workload_case, batches_case, small_case, lastfirst_case, stalls_case, tagerr_case, rank1_case, config_case)
+TOP_CASES = (
+    workload_case, batches_case, small_case, lastfirst_case, stalls_case, tagerr_case, rank1_case, config_case, phases_case
+)
 
 
 def generate(out):

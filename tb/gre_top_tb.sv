@@ -49,6 +49,10 @@ module gre_top_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
 
+  // batches of the phases run start eight frames and three cycles apart, longer than a batch stays in the tiles
+  localparam int FRAME = 48;
+  localparam int PHASE_SPACING = 8 * FRAME + 3;
+
   // run selection
   string test_name = "workload";
   string case_name = "";
@@ -62,6 +66,7 @@ module gre_top_tb;
   bit cov_gaps = 1'b0;
   bit config_test = 1'b0;
   int ready_mode = READY_ALWAYS;
+  int batch_spacing = 0;
 
   // ports
   logic clk = 1'b0;
@@ -876,6 +881,7 @@ module gre_top_tb;
     int batch;
     int earlier;
     bit early;
+    longint origin;
     my_epoch = epoch;
     early = first_word_early;
     first_word_early = 1'b0;
@@ -896,6 +902,12 @@ module gre_top_tb;
           if (epoch != my_epoch) return;
         end
         earlier = (batch / batches) * records + batch_record[batch % batches];
+
+        // a fixed spacing moves the loads of each batch three cycles later in the tile frames
+        if (batch_spacing > 0) begin
+          if (batch == 0) origin = cycle;
+          else cov_idle(int'(origin + batch * batch_spacing - cycle));
+        end
       end
 
       if (!(early && index == 0)) begin
@@ -1347,6 +1359,7 @@ module gre_top_tb;
         config_test = test_name == "config";
       end
       "stalls": ready_mode = READY_RANDOM;
+      "phases": batch_spacing = PHASE_SPACING;
       "apbreset": ;
       "corereset", "apbreset_alone": begin
         cov_gaps = 1'b1;
@@ -1366,6 +1379,11 @@ module gre_top_tb;
     end
     if (test_name == "workload") report_rate("cycles_per_user");
     if (test_name == "small") report_rate("cycles_per_user_small");
+    if (test_name == "phases") begin
+      for (int record = 0; record < passes * records; record++) begin
+        $display("first word of batch %0d taken at cycle %0d", record, batch_accept[record]);
+      end
+    end
     check_final_registers();
     if (test_name == "tagerr") check_flag_clear();
     $display("test %s: %0d cov words, %0d eig words, %0d group and %0d best words checked", test_name, cov_accepted, eig_taken,
