@@ -22,10 +22,10 @@ output pin.
 =========  ===================  ===================  =====
 segment    input                output               flops
 =========  ===================  ===================  =====
-``up0``    ``scan_up_in[0]``    ``scan_up_out[0]``   1,207
-``up1``    ``scan_up_in[1]``    ``scan_up_out[1]``   1,207
-``dn0``    ``scan_dn_in[0]``    ``scan_dn_out[0]``   1,207
-``dn1``    ``scan_dn_in[1]``    ``scan_dn_out[1]``   1,208
+``up0``    ``scan_up_in[0]``    ``scan_up_out[0]``   1,212
+``up1``    ``scan_up_in[1]``    ``scan_up_out[1]``   1,212
+``dn0``    ``scan_dn_in[0]``    ``scan_dn_out[0]``   1,212
+``dn1``    ``scan_dn_in[1]``    ``scan_dn_out[1]``   1,213
 =========  ===================  ===================  =====
 
 The ``up`` inputs and the ``dn`` outputs are on the south edge, the others on
@@ -45,8 +45,8 @@ that every chain stays in one clock domain.
 =========  ========  ===================================  =====
 chain      clock     flops                                count
 =========  ========  ===================================  =====
-0, 2, 4    ``clk``   ``up0`` and ``dn0`` of four tiles    9,656
-1, 3, 5    ``clk``   ``up1`` and ``dn1`` of four tiles    9,660
+0, 2, 4    ``clk``   ``up0`` and ``dn0`` of four tiles    9,696
+1, 3, 5    ``clk``   ``up1`` and ``dn1`` of four tiles    9,700
 6          ``clk``   strip core registers, west half      2,258
 7          ``clk``   strip core registers, east half      2,259
 8          ``pclk``  strip APB registers                  69
