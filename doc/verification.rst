@@ -334,3 +334,102 @@ The survivors of that draw are listed below with the numbers that the mutant che
    * - top
      - 94: the choice between two finished slots of tile ``g_row[2].g_col[2]`` inverted
      - The choice matters only while both slots of the tile are done, which does not happen in ``gre_top`` (see Not covered). The tile bench kills the same change in its hold and reorder runs.
+
+Assertions
+----------
+
+The RTL checks the step schedule of ``tile_core`` and the packet protocols of the tile periphery and the strip with the assertions of the table below. The unit benches are built with ``verilator --assert``, so every unit run checks them.
+
+Every assertion has a bad case in ``tests/cases/assertions``, a patch that breaks a copy of the RTL in the way that the assertion guards against. ``framing`` checks an input and is given the four-beat packet of the column chain bench instead. ``make assertion-cases``, which ``check-own-cases`` runs, copies the RTL to ``build/assertions`` once per patch and builds the bench of each case on the copy. A case passes when the run on the patched copy fails with Verilator's report at the assertion's source line, and the same run on an unpatched copy passes. The longest run, workload of the top bench on the unpatched copy, takes 8 s. The 23 builds take about seven minutes on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - bad case
+     - bench and run
+     - first failure
+   * - ``write_decode_ahead`` (``tile_core``)
+     - ``write_decode_ahead_step``: the step ends in cycle 35 instead of 44, inside the eigenvector write-back of cycles 31 to 38
+     - ``tile_core`` unit bench, seed 1
+     - 90 ns, the write of cycle 36 finds a later step than its decode of cycle 35
+   * - ``write_decode_ahead``
+     - ``write_decode_ahead_start``: a queued slot starts running after cycle 19 of its frame instead of after cycle 47
+     - ``tile_core`` unit bench, seed 1
+     - 50 ns, the phased-column write of cycle 20 finds the slot running
+   * - ``step_read[s] |-> !step_open[s]`` (``tile_core``)
+     - ``step_open``: the im parts of the cross block are not written in cycle 41
+     - ``tile_core`` unit bench, seed 1
+     - 102 ns, the second state read of slot 0
+   * - ``!(claim_vectoring[0] && claim_vectoring[1])``
+     - ``claim_vectoring``: the closed-form diagonal moves from cycle 19 to 24 (``DIAGONAL``), which stretches the window to cycles 1 to 25
+     - ``tile_core`` unit bench, seed 1
+     - 79 ns
+   * - ``!(claim_phase_1[0] && claim_phase_1[1])``
+     - ``claim_phase_1``: the pair 1 phase rotations of V are issued in cycles 17 and 18 instead of 9 and 10
+     - ``tile_core`` unit bench, seed 1
+     - 79 ns
+   * - ``!(claim_phase_2[0] && claim_phase_2[1])``
+     - ``claim_phase_2``: the second phase rotation of b22 is issued in cycle 19 instead of 18
+     - ``tile_core`` unit bench, seed 1
+     - 80 ns
+   * - ``!(claim_recode[0] && claim_recode[1])``
+     - ``claim_recode``: the recoders are loaded in cycle 12 instead of 19
+     - ``tile_core`` unit bench, seed 1
+     - 90 ns
+   * - ``!(claim_issue[0] && claim_issue[1])``
+     - ``claim_issue``: the first phase rotation is issued in cycle 7 instead of 8, which is the other slot's cycle 31
+     - ``tile_core`` unit bench, seed 1
+     - 85 ns
+   * - ``!(claim_issue[0] && claim_issue[1])``
+     - ``long_step``: the block round is issued from cycle 37 instead of 29, which makes a step of 52 cycles
+     - ``tile_core`` unit bench, seed 1
+     - 86 ns
+   * - ``!(claim_hold[0] && claim_hold[1])``
+     - ``claim_hold``: b21 is copied into its holding register in cycle 6 instead of 18
+     - ``tile_core`` unit bench, seed 1
+     - 84 ns
+   * - ``!(claim_block[0] && claim_block[1])``, and the same for ``claim_converge``
+     - ``slots_one_frame``: slot 1 runs in the frame of slot 0. The run goes on past the failures of the wider windows, which come first (``+verilator+error+limit+1000``).
+     - ``tile_core`` unit bench, seed 1
+     - 92 ns and 96 ns
+   * - ``load_valid |-> slot_free[load_slot]`` (``tile_core``)
+     - ``load_slot_free``: ``tile_north`` no longer masks the slot in its load register, so a header right after beat 4 is taken into the slot that is still being loaded
+     - ``gre_tile_tb``, forward
+     - 31 ns
+   * - ``framing`` (``tile_north``)
+     - ``tests/cases/tile_chain/short_packet.hex``, a packet of four beats from the strip
+     - column chain unit bench, replay (the run on the RTL is merge, seed 1)
+     - 17 ns, tile 0
+   * - ``no_underflow`` (``tile_skid``)
+     - ``no_underflow``: the merge in ``tile_south`` goes on popping the skid buffer through a gap inside a packet from above
+     - ``gre_tile_tb``, merge
+     - 75 ns
+   * - ``buffer_empty_when_written`` (``tile_south``)
+     - ``buffer_empty_when_written``: ``eig_sort`` starts a packet without waiting for ``packet_free``
+     - column chain unit bench, merge, seed 1
+     - 218 ns, tile 0
+   * - ``own_packet_whole`` (``tile_south``)
+     - ``own_packet_whole``: the own packet buffer is marked empty when its first beat leaves
+     - column chain unit bench, merge, seed 1
+     - 105 ns, tile 2
+   * - ``done_held`` (``eig_sort``)
+     - ``done_held``: ``tile_core`` frees a finished slot without waiting for ``done_ready``
+     - ``gre_tile_tb``, quadrants
+     - 909 ns, the first result
+   * - ``packet_framing`` (``result_collect``)
+     - ``packet_framing``: ``tile_south`` ends its own packets after beat 3
+     - ``gre_top_tb``, workload
+     - 2,490 ns, the first result
+   * - ``credit_bound`` (``dispatch``)
+     - ``credit_bound``: ``result_collect`` returns a credit for every beat instead of every packet
+     - ``gre_top_tb``, rank1
+     - 1,632 ns, column 1
+   * - ``top_row_taken`` (``gre_top``)
+     - ``top_row_taken``: dispatch gives each column 2 x ``TILE_ROWS`` + 1 credits
+     - ``gre_top_tb``, workload
+     - 1,743 ns, a packet leaves the top tile of column 0
+
+The top bench runs with the clock gate and SRAM models of the four-state check, because the kit's SRAM model ORs a write into the old word.
+
+The ``step_open`` assertion fires when a step loses its last cross-block write, but a longer step does not reach it. Every state write is decoded from the tick of the half frame, so a write-back that moves past cycle 47 wraps into the other half and still lands between two state reads of its slot. A step longer than the frame shows instead as two slots in one window when both slots run, as ``long_step`` does. With one slot running, only the bench results show it.

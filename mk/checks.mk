@@ -1,5 +1,5 @@
 # own layout and four-state checks; the layouts default to the final ones
-.PHONY: check-hold-share check-vt-share check-utilization check-fourstate check-own-cases
+.PHONY: check-hold-share check-vt-share check-utilization check-fourstate check-own-cases assertion-cases
 
 TILE_LAYOUT ?= $(tile)/finish.def
 TOP_LAYOUT ?= $(top)/finish.def
@@ -7,6 +7,7 @@ CHECKS_OUT ?= build/checks
 
 layout_shares = OPENROAD="$(OPENROAD)" $(PYTHON) scripts/check_layout_shares.py
 fourstate = $(MAKE) --no-print-directory -C tests/fourstate run OUT=$(abspath $(CHECKS_OUT))/fourstate YOSYS="$(YOSYS)" PYTHON="$(PYTHON)"
+assertion_cases = $(MAKE) --no-print-directory -C tests/unit/assertions OUT=$(abspath build/assertions) PYTHON="$(PYTHON)"
 
 check-hold-share:
 	$(layout_shares) hold --tile $(TILE_LAYOUT) --top $(TOP_LAYOUT)
@@ -20,7 +21,11 @@ check-utilization:
 check-fourstate:
 	$(fourstate)
 
-check-own-cases:
+# bad cases of the RTL assertions
+assertion-cases:
+	$(assertion_cases)
+
+check-own-cases: assertion-cases
 	mkdir -p $(CHECKS_OUT)
 	$(call expect_fail,$(layout_shares) hold --level gre_tile --tile tests/cases/shares_hold_heavy.def,$(CHECKS_OUT)/case_hold.log,hold buffers are 9.09%)
 	$(call expect_fail,$(layout_shares) vt --level gre_tile --tile tests/cases/shares_slvt_heavy.def,$(CHECKS_OUT)/case_slvt.log,SLVT cells are 37.50%)
