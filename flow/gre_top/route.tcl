@@ -9,9 +9,26 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_dont_use $dont_use
 
-# global_route stops on any overflow that it cannot resolve
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+# global_route stops on any overflow that it cannot resolve; M2 is derated most, since the first detailed
+# route of the top left most of its violations there (end-of-line keep-out, shorts)
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+puts [format "global_route_before_repair: worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# repair on the global-route parasitics, so that detailed routing starts with timing nearly met
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/route_repair.congestion.rpt
+check_placement -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/global_route.hold.rpt

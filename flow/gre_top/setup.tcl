@@ -82,7 +82,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4
-set layer_adjustment 0.25
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_margin 20
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
   DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
