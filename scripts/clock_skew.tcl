@@ -41,6 +41,9 @@ proc arrival {pin edge} {
 set arrivals {}
 set skipped 0
 foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} {
+    continue
+  }
   set edge [active_edge $pin]
   if {$edge eq ""} {
     incr skipped

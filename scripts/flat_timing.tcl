@@ -37,6 +37,30 @@ proc owner {name} {
 }
 
 # fillers, decaps and taps have no Liberty view and no pins
+# whether the net of a driver passes a tile's edge, to another level or back into its own tile (the scan loop)
+proc crosses_edge {driver} {
+  set pattern [string map {\\ {}} $driver]
+  set object [get_ports -quiet $pattern]
+  if {[llength $object] == 1} {
+    set object [sta::get_port_pin $object]
+  } else {
+    set object [get_pins -quiet $pattern]
+  }
+  if {[llength $object] != 1} {
+    error "annotation report: $driver is not in the design"
+  }
+  set crosses 0
+  set pins [$object connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![$pin is_leaf] || [owner [get_full_name $pin]] ne [owner $driver]} {
+      set crosses 1
+    }
+  }
+  $pins finish
+  return $crosses
+}
+
 proc strip_physical {from to} {
   set input [open $from]
   set output [open $to w]
@@ -142,7 +166,8 @@ foreach name $tile_names {
 puts "read 13 parasitics files, [elapsed]"
 
 # an unannotated driver may only be a port or pin without loads; a net that crosses a tile's edge is split between
-# two files and its driver's network misses the far side, so those are counted and any other gap stops the check
+# two files and its driver's network misses the far side, and the timer then leaves loads on the near side
+# unannotated too, so those nets are counted and any other gap stops the check
 set annotation [quiet annotation {
   report_parasitic_annotation -report_unannotated
 }]
@@ -155,7 +180,7 @@ foreach line [split $annotation "\n"] {
     continue
   }
   if {[regexp {^  (\S+)$} $line -> load] && $section eq "partially unannotated"} {
-    if {[owner $driver] ne [owner $load]} {
+    if {[owner $driver] ne [owner $load] || [crosses_edge $driver]} {
       dict set split $driver 1
     } elseif {$estimate ne ""} {
       dict set gaps $driver 1
