@@ -22,13 +22,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# every port shifts with the tester at 4 ns
-set shift_inputs [get_ports {cov_valid cov_data[*] eig_ready grp_ready pt_in[*] scan_in[*]}]
-set shift_outputs [get_ports {cov_ready eig_valid eig_last eig_data[*] grp_valid grp_data[*] pt_out[*] scan_out[*]}]
+# every port shifts with the tester at 4 ns; the APB chain's scan ports belong to pclk
+set shift_inputs [get_ports {cov_valid cov_data[*] eig_ready grp_ready pt_in[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set shift_outputs [get_ports {cov_ready eig_valid eig_last eig_data[*] grp_valid grp_data[*] pt_out[*] scan_out[0] scan_out[1]
+  scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 4000 $shift_inputs
 set_input_delay {*}$core -min 0 $shift_inputs
 set_output_delay {*}$core -max 4000 $shift_outputs
 set_output_delay {*}$core -min 0 $shift_outputs
+set_input_delay {*}$apb -max 4000 [get_ports scan_in[8]]
+set_input_delay {*}$apb -min 0 [get_ports scan_in[8]]
+set_output_delay {*}$apb -max 4000 [get_ports scan_out[8]]
+set_output_delay {*}$apb -min 0 [get_ports scan_out[8]]
 set_input_delay {*}$apb -max 4000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_input_delay {*}$apb -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
@@ -36,6 +42,8 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr
 
 # resets assert asynchronously; the bound covers their release into the synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# outputs that a reset clears at once are sampled by the tester like any other output, 4 ns before the next cycle
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_outputs]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk are asynchronous; the handshake holds data steady for the bound of one core cycle

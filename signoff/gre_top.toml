@@ -36,6 +36,18 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# reserved bits of the group result word are 0 (interface, Group result output)
+[[allow]]
+what = "constant_output"
+names = ["grp_data[23]", "grp_data[28]", "grp_data[29]", "grp_data[30]", "grp_data[31]", "grp_data[47]", "grp_data[48]", "grp_data[49]", "grp_data[50]", "grp_data[51]", "grp_data[52]", "grp_data[53]", "grp_data[54]", "grp_data[55]", "grp_data[56]", "grp_data[57]", "grp_data[58]", "grp_data[59]", "grp_data[60]", "grp_data[61]"]
+reason = "bits 23, 31:28 and 61:47 of a group or best-group word are reserved and always 0"
+
+# no APB register is wider than 16 bits (interface, APB registers)
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB registers hold at most 16 bits, so write data bits 31:16 are ignored"
+
 # clock-domain crossings between clk and pclk, and the asynchronous resets (doc/plan.rst, Clocks and reset)
 [[crossing]]
 scheme = "synchroniser"
