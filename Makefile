@@ -62,9 +62,10 @@ $(tile)/route.odb: $(tile)/cts.odb flow/gre_tile/route.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/route.tcl,$(tile)/route.log)
 
 # repair on the extracted routed tile and an incremental route of what it changed, on demand (make tile-eco)
-$(tile)/eco.odb: $(tile)/route.odb flow/eco.tcl
+$(tile)/eco.odb: $(tile)/route.odb flow/eco.tcl flow/fill.tcl
 	$(call run,LEVEL=gre_tile $(OPENROAD) flow/eco.tcl,$(tile)/eco.log)
 	grep -E '^(eco_start|eco):' $(tile)/eco.log
+	$(call run,LEVEL=gre_tile $(OPENROAD) flow/fill.tcl,$(tile)/fill.log)
 
 $(tile)/finish.odb: $(tile)/route.odb flow/gre_tile/finish.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/finish.tcl,$(tile)/finish.log)

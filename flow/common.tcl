@@ -204,3 +204,29 @@ proc natural_sort {names} {
     return [expr {($index_a eq "" ? -1 : $index_a) - ($index_b eq "" ? -1 : $index_b)}]
   }}} $names]
 }
+
+# delay cells in front of the registers that hold repair leaves below its margin (RSZ-0064), one a round,
+# where the register's setup slack can pay for them; endpoint names are taken first, because a later timing
+# search frees the path objects of the one before
+proc mend_hold {margin cell setup_floor rounds} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend names [get_full_name [get_property $path endpoint]]
+    }
+    set inserted 0
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set setup_paths [find_timing_paths -to $pin -path_delay max]
+      if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $setup_floor} continue
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name mend_hold_$count -net_name mend_hold_net_$count
+      incr inserted
+    }
+    puts "mend_hold: $inserted delay cells in round [expr {$round + 1}]"
+    if {!$inserted} break
+  }
+  return $count
+}

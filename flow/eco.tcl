@@ -28,9 +28,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set mended [mend_hold $eco_hold_margin HB1xp67_ASAP7_75t_L 40 5]
+puts "eco: $mended delay cells in front of registers"
 set_dont_use $hold_cells
 foreach inst $fixed {
   $inst setPlacementStatus LOCKED
@@ -39,6 +42,7 @@ detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+
 
 # nets of new, resized or moved cells are routed again
 set touched {}
@@ -62,6 +66,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $build/eco.drc.rpt -verbose 1
-filler_placement $fill_cells
-global_connect
-write_db $build/eco.odb
+
+# filler placement in this session, after remove_fillers, spends its time in the instance name table
+# (dbInst::create), so the fill is placed by flow/fill.tcl in a session of its own
+write_db $build/eco_unfilled.odb

@@ -9,9 +9,10 @@ $(top)/route.odb: $(top)/cts.odb flow/gre_top/route.tcl
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/route.tcl,$(top)/route.log)
 	grep -E '^global_route:' $(top)/route.log
 
-$(top)/eco.odb: $(top)/route.odb flow/eco.tcl
+$(top)/eco.odb: $(top)/route.odb flow/eco.tcl flow/fill.tcl
 	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl,$(top)/eco.log)
 	grep -E '^(eco_start|eco):' $(top)/eco.log
+	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill.log)
 
 # the top finishes from its routed database; its eco stage is run on demand (make top-eco)
 $(top)/finish.odb: $(top)/route.odb flow/gre_top/finish.tcl
