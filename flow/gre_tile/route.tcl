@@ -13,7 +13,21 @@ set_dont_use $dont_use
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# repair on the global-route parasitics: slew of long placement nets, then setup and hold
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_repair.congestion.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
 report_stage global_route
+puts [format "global_route: worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 write_db $build/global_route.odb
 

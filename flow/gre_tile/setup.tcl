@@ -48,6 +48,9 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 set min_layer M2
 set max_layer M6
 set min_clock_layer M4
+# repair margins at global route
+set route_setup_margin 20
+set route_hold_margin 25
 
 # repair on the routed tile
 set eco_setup_margin 5

@@ -15,9 +15,21 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(SYNTH_INCLUD
 setattr -unset init
 hierarchy -check -top $design
 
-# the per-lane copies of the rotation unit's issue controls must survive register merging
+# register arrays become one register a word here, so that their flops keep the names of the rtl's words;
+# the memory passes in synth would pack words into wide ports and name the flops after the first word
 yosys proc
+yosys memory_collect
+yosys memory_map
+
+# the per-lane copies of the rotation unit's issue controls, and the originals that the block operand reads,
+# must survive register merging
 setattr -set keep 1 w:*_copy %ci1 c:* %i
+foreach control {kind slot step imaginary} {
+  setattr -set keep 1 w:u_core.u_rotation.$control %ci1 c:* %i
+}
+
+# fsm extraction of the issue kind and its copies overflows the stack of yosys once all three are kept
+setattr -set fsm_encoding {"none"} w:u_core.u_rotation.kind w:*.kind_copy
 
 # adders are left to the kogge-stone carry map and abc, because the kit's full adder cells are slow at ss
 synth -top $design -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
