@@ -94,7 +94,10 @@ Parasitics at tile edges
 
 A net that crosses a tile edge is split between the top's SPEF and the tile's, and OpenSTA does not join the parts.
 The driver of such a net sees only the wire and loads on its own side of the edge, together with the pin
-capacitance of the far loads. The flat check counts these nets and stops on a missing load anywhere else. On the
+capacitance of the far loads. On the final files OpenSTA also reports the loads on the driver's own side of such a
+net as unannotated, and the scan loop on the north edge of the top row leaves a tile and enters it again, so a net
+counts as crossing when any pin on it lies in another level or on a tile's edge. The check counts these nets (3,767
+on the final files) and stops on a missing load anywhere else. On the
 development inputs a tile's output buffer saw 1.56 fF of its own net and none of the channel or of the receiving
 tile, so the delay of each edge crossing reads a few picoseconds short at setup. The clock crosses the same way:
 the wire from the top's last clock buffer to a tile's ``clk`` pin and on to the tile's root buffer is not seen, and

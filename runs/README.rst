@@ -34,4 +34,10 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_1`         top    clock tree       -86.4      -4,653.7    -       -         -      4,699 um2   -
 :doc:`gre_top_route_1`         top    global route     -78.6      -6,118.8    -5.2    0         -      4,699 um2   -
 :doc:`gre_top_route_1`         top    detailed route   -          -           -       0         8,556  4,699 um2   -
+:doc:`gre_tile_route_3`        tile   placement        0.0        0.0         -       -         -      7,787 um2   51.6%
+:doc:`gre_tile_route_3`        tile   clock tree       -6.2       -18.5       -       -         -      8,435 um2   55.9%
+:doc:`gre_tile_route_3`        tile   global route     -5.0       -5.0        -30.7   0         -      8,449 um2   56.0%
+:doc:`gre_tile_route_3`        tile   routed           -1.4       -1.4        -42.0   0         0      8,449 um2   56.0%
+:doc:`gre_top_route_2`         top    global route     -72.5      -1,712.5    8.5     0         -      4,727 um2   -
+:doc:`gre_top_route_2`         top    routed           -45.0      -1,427.4    -11.8   0         0      4,727 um2   -
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========
