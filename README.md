@@ -51,4 +51,4 @@ The project needs the tools of the `chip` machine image: Yosys with read_slang, 
 
 `make signoff` takes several hours: the tile's detailed route took 79 to 83 minutes on 8 threads with a peak of 20 GB, the top's 2 hours 21 minutes on 14 threads, and the top's `signoff` run 2 hours on 6 cores, most of it DRC. The own checks that it runs are the flat timing and skew of the assembled array (`flat-timing`, `clock-skew`), the hold-buffer, SLVT and utilization shares (`check-hold-share`, `check-vt-share`, `check-utilization`), the four-state simulation (`check-fourstate`), the scan shift simulations (`scan-sim-tile`, `scan-sim-top`), the top's floorplan and pin alignment (`top-checks`), and each of them on its bad inputs (`own-cases`).
 
-`make ci` took 36 minutes (2,151 s) in the last CI run, most of it the top's mutant runs beside the tile's synthesis and placement, against the 20 minutes it aims at.
+`make ci` took 30 minutes (1,779 s) in the last CI run and 28 minutes in a clean clone with an empty HOME on 4 threads, most of it the top's mutant runs beside the tile's synthesis and placement, against the 20 minutes it aims at.
