@@ -93,8 +93,11 @@ names first.
 The ECO's filler placement again did not end. A backtrace showed it in
 ``dbInst::create``, in the instance name table, after ``remove_fillers`` in the
 same session, so the fill now goes in from ``flow/fill.tcl`` in a session of
-its own. That split has not yet run through, and this tile finishes from its
-routed database.
+its own. With the split, the ECO on this tile (setup repair resized one cell, seven
+delay cells, 14 nets routed again) ran its detailed route from 110 violations
+after the first pass down to 3 in the fourth, and then moved between 3 and 7
+violations into its 53rd iteration, so the split fill has not run yet and this tile finishes from
+its routed database. The same stage left one violation on the second tile.
 
 Sign-off
 --------
