@@ -11,7 +11,7 @@
     "inc": [],
     "data": ["tests/cases/top"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=batches", "+test=small", "+test=lastfirst", "+test=stalls", "+test=tagerr", "+test=rank1", "+test=config", "+test=apbreset", "+test=corereset", "+test=apbreset_alone", "+test=phases"]
+    "plusargs": ["+test=workload", "+test=batches", "+test=small", "+test=lastfirst", "+test=stalls", "+test=tagerr", "+test=rank1", "+test=config", "+test=apbreset", "+test=corereset +verilator+rand+reset+2 +verilator+seed+1", "+test=apbreset_alone", "+test=phases"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gre_model/top.py",

@@ -21,3 +21,8 @@ set_input_delay {*}$outside -max 600 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min -50 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# the reset stage's output is gated with rst_in_n, so a falling rst_in_n passes to rst_out_n at once, as the
+# next tile's asynchronous clear; a rising rst_in_n cannot pass, because the stage stays cleared until the clock
+# edge after the rise (tile bench, reset checks: rst_out_n is rst_in_n of this and of the last cycle)
+set_false_path -from [get_ports rst_in_n] -to [get_ports rst_out_n]

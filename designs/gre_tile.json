@@ -1,6 +1,6 @@
 {
   "top": "gre_tile",
-  "files": ["rtl/tile/*.sv"],
+  "files": ["rtl/common/rst_sync.sv", "rtl/tile/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_in_n", "active": "low", "sync": true},
@@ -10,7 +10,7 @@
     "inc": [],
     "data": ["tests/cases/tile"],
     "seconds": 20,
-    "plusargs": ["+test=quadrants", "+test=random", "+test=corners", "+test=thresholds", "+test=forward", "+test=merge", "+test=reset", "+test=hold", "+test=phases", "+test=reorder"]
+    "plusargs": ["+test=quadrants", "+test=random", "+test=corners", "+test=thresholds", "+test=forward", "+test=merge", "+test=reset +verilator+rand+reset+2 +verilator+seed+1", "+test=hold", "+test=phases", "+test=reorder"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gre_model/jacobi.py",

@@ -1,7 +1,18 @@
 Integration notes
 =================
 
-``gre_top`` is delivered as a hard macro with its own clock tree, power grid and SRAMs. The SoC instantiates it once per 100 MHz carrier. The ports and their behaviour are specified in :doc:`interface`.
+``gre_top`` is delivered as a hard macro with its own clock trees, power grid
+and SRAMs. It holds twelve copies of the hardened tile ``gre_tile`` in four rows
+of three above a control strip, and the SoC instantiates it once per 100 MHz
+carrier. The ports and their behaviour are specified in :doc:`interface`, and
+the floorplan, clocking and constraints in :doc:`plan`.
+
+The figures in these notes come from the routed top of the run record
+*gre_top, routed* (build ``build/gre_top``) and the tile it was built on, the
+run record *gre_tile, second route* (build ``build/tile_run2``), with views
+written from those builds by ``make handoff``. Each table names its source.
+Neither build is signed off, and the final figures will come from the release
+build.
 
 Connections
 -----------
@@ -20,43 +31,453 @@ Connections
      - a slave port on ``pclk``, 100 MHz, asynchronous to ``clk``
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - south
-     - both resets may assert asynchronously; ``rst_n`` must stay low for at least five ``pclk`` cycles
+     - both resets may assert asynchronously, and ``rst_n`` must stay low for at least five ``pclk`` cycles
    * - pass-through
      - west in, east out
-     - the neighbouring equalizer's 520-bit uplink sample bus, delayed by three ``clk`` cycles and never reset by ``rst_n``
+     - the neighbouring equalizer's 520-bit uplink sample bus, delayed by three ``clk`` cycles and never reset
    * - scan
      - south
      - ``scan_en``, ``scan_mode`` and nine chains, shifted at 10 ns on both clocks
 
-Timing budgets
---------------
+Outline and pins
+----------------
 
-The budgets below are the external share of the 1.0 ns ``clk`` period and the 10 ns ``pclk`` period. Each covers every signal of its interface, in both directions, counted from the mean clock arrival at the block's registers. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loads 5 fF.
+The outline is 397.44 x 622.08 um and the block routes on M1 to M7, with its
+supply mesh on M8 and M9. The abstract blocks M1 to M9 over the whole outline up
+to 0.25 um below its north edge, so the SoC routes no signal over the block.
 
-.. list-table::
+.. list-table:: Pins of ``gre_top`` (abstract of ``build/gre_top``)
    :header-rows: 1
 
-   * - interface
-     - external delay
-   * - covariance in
-     - 400 ps
-   * - eigenmodes out
-     - 500 ps
-   * - group result out
-     - 450 ps
-   * - pass-through in and out
-     - 500 ps
-   * - APB
-     - 4 ns
-   * - scan (``shift``)
-     - 4 ns
+   * - edge
+     - layer
+     - pins
+     - content
+   * - south
+     - M5
+     - 193 in, 239 out
+     - from west to east: covariance (x = 1.0 to 74.6 um), clocks, resets, scan and APB (178.1 to 203.4 um), group result (203.5 to 219.4 um), eigenmodes (322.7 to 396.4 um)
+   * - west
+     - M6
+     - 520 in
+     - ``pt_in``, 130 bits at the height of each tile row (y = 105.2 to 612.4 um)
+   * - east
+     - M6
+     - 520 out
+     - ``pt_out``, at the same heights as ``pt_in``
+   * - north
+     - -
+     - none
+     -
+   * - over the block
+     - M9
+     - ``VDD``, ``VSS``
+     - 23 straps each, 1.6 um wide, over the full height
+
+M5 pins are 0.024 x 0.192 um and M6 pins 0.192 x 0.032 um, each on a routing
+track when the block's origin is on the SoC's track grid. The abstract also
+lists the ends of the block's rails and straps that reach the outline (M1, M2,
+M6 and M8) as shapes of ``VDD`` and ``VSS``. They are not connection points.
+
+The Liberty area (109,718 um2) is the sum of the instances inside the block.
+The outline area is 247,239 um2. The Liberty lists ``VDD`` and ``VSS`` as
+plain inputs without arcs, because ``write_timing_model`` writes no supply
+pins, so a flow that needs supply pins takes them from the LEF and from
+``gre_top.pg.v``.
+
+Orientation
+-----------
+
+Both copies are placed in R0, side by side or apart, each with its own
+equalizer bus entering on its west edge. R0 is the orientation in which the
+block was built and in which its views, pin tracks and IR drop were checked.
+
+No copy may be turned a quarter turn (R90, R270, MXR90, MYR90), because its
+FinFET gates would then run across those of the SoC, as for the SRAMs inside
+it. The mirrored orientations are legal for the silicon but move the pins off
+the routing tracks. The kit's M5 tracks lie 0.012 um and its M6 tracks
+0.016 um past a multiple of their pitch, so in MY every M5 pin falls half a
+track (0.024 um) off the SoC's M5 tracks, in MX every M6 pin falls 0.032 um off
+the M6 tracks, and R180 does both. MY would also put ``pt_in`` on the east
+edge. In R0 every pin is on a track when the origin is a multiple of 0.432 um
+in x and 8.64 um in y, the grid on which the tiles are placed inside the
+block.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz, asynchronous) each reach their
+registers through the block's own tree. The SoC's tree must balance against the
+arrivals below, measured from the clock pin of the block. Early and late
+arrivals carry the 5% derates, and no driver is set on the clock ports.
+
+.. list-table:: Clock arrival inside ``gre_top`` (build ``build/gre_top``, views sessions of ``make handoff``)
+   :header-rows: 1
+
+   * - clock, corner
+     - strip registers (earliest to latest)
+     - tile registers
+     - SRAM clock pins
+     - mean over the registers
+   * - ``clk``, SS
+     - 726.0 to 890.0 ps
+     - 726.3 to 912.4 ps
+     - 699.5 to 824.5 ps
+     - 807.5 ps
+   * - ``clk``, FF
+     - 438.4 to 535.6 ps
+     - 450.2 to 561.7 ps
+     - 423.8 to 495.9 ps
+     - 485.2 ps
+   * - ``pclk``, SS
+     - 49.6 to 62.4 ps
+     - -
+     - -
+     - 55.5 ps
+   * - ``pclk``, FF
+     - 30.3 to 39.0 ps
+     - -
+     - -
+     - 34.2 ps
+
+A tile register's arrival is the arrival at the tile's ``clk`` pin plus the
+insertion delay of the tile's Liberty view (154.3 to 186.7 ps at SS, 95.9 to
+117.9 ps at FF). The SRAM clock pins are clocked about 50 ps ahead of the
+registers on purpose. At TT the mean arrival is 603.0 ps for ``clk`` and
+41.9 ps for ``pclk``.
+
+The mean arrival is the reference of every port budget, so the SoC meets the
+budgets when its registers on each interface are clocked that much later than
+the block's clock pin. Note that the clock tree paths of the Liberty view do
+not give these figures. For ``clk`` the minimum is larger than the maximum
+(736.3 and 691.1 ps at SS, 446.1 and 422.6 ps at FF), and for ``pclk`` they
+are 52.2 and 59.4 ps at SS. Balance against the table above.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two-flop
+synchronizers. ``rst_n`` must stay low for at least five ``pclk`` cycles. No
+port accepts a transfer while the logic behind it is in reset.
+
+When ``rst_n`` falls, the strip's reset synchronizer clears at once, and so
+does the reset stage of each tile, a one-flop synchronizer that clears with
+the reset of the tile below it. Every tile therefore enters reset at the same
+``clk`` edge as the strip. On release the strip leaves reset two ``clk`` cycles
+after ``rst_n`` rises, and the tiles follow one cycle per row. The builds named
+above predate this reset stage. In them a tile's stage is a plain scan
+register, so tile row k enters and leaves reset k + 1 cycles after the strip.
+
+.. list-table:: Release of ``rst_n``, in ``clk`` cycles after it rises
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 2
+     - strip leaves reset
+   * - 3
+     - ``cov_ready`` rises, and a word offered in that cycle is taken; tile row 0 leaves reset
+   * - 4, 5, 6
+     - tile rows 1, 2 and 3 leave reset
+   * - 10
+     - dispatch may send its first packet
+
+An APB access that starts from the third ``pclk`` edge after ``rst_n`` rises
+completes normally.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what the ports show
+     - what it leaves alone
+   * - ``rst_n`` low
+     - the strip's core registers and every tile: batches in flight, both covariance buffers, the shadow and active configuration, the counters
+     - ``cov_ready``, ``eig_valid`` and ``grp_valid`` low from the moment ``rst_n`` falls, without a ``clk`` edge; an APB access ends with PSLVERR and a ``STATUS`` read returns bit 0 set; a write already handed to the core may or may not land
+     - the APB side; the pass-through, which has no reset and keeps flowing
+   * - ``presetn`` low
+     - the APB side: its state, the request and its sequence bit
+     - ``apb_pready`` low while ``presetn`` is low; an access in flight is abandoned, and no stale acknowledge can end a later one
+     - core traffic, the configuration and the counters
+
+Port budgets
+------------
+
+Each budget is the share of the period outside the block, in both directions of
+its interface, counted from the mean clock arrival at the block's registers
+(see Clocks). Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output
+loads 5 fF in the block's own timing. All minimum delays are 0 ps.
+
+=========================================================  =========  ========  =========
+ports                                                      clock      ``func``  ``shift``
+=========================================================  =========  ========  =========
+``cov_valid``, ``cov_data``, ``cov_ready``                 ``clk``    400 ps    4 ns
+``eig_valid``, ``eig_last``, ``eig_data``, ``eig_ready``   ``clk``    500 ps    4 ns
+``grp_valid``, ``grp_data``, ``grp_ready``                 ``clk``    450 ps    4 ns
+``pt_in``, ``pt_out``                                      ``clk``    500 ps    4 ns
+``scan_in[7:0]``, ``scan_out[7:0]``                        ``clk``    500 ps    4 ns
+``scan_in[8]``, ``scan_out[8]``                            ``pclk``   500 ps    4 ns
+``apb_*``                                                  ``pclk``   4 ns      4 ns
+=========================================================  =========  ========  =========
+
+``rst_n`` and ``presetn`` have no budget. Their release is bounded to 1 ns
+inside the block. The scan ports carry no data in ``func``, and their 500 ps
+only keeps the chain ends timed there.
+
+In the sign-off of *gre_top, routed* the covariance inputs miss their budget
+by up to 51.7 ps at SS (83 endpoints, ``cov_valid`` the worst) and
+``scan_out[5]`` misses by 6.8 ps, and the flat timing of that run misses by
+7.4 ps from ``pt_in`` into the top row's west tile. These misses stand in the
+sign-off's pending list.
+
+Pass-through and throughput
+---------------------------
+
+``pt_out`` equals ``pt_in`` of three ``clk`` cycles before, one register in
+each tile of a row, and takes a new 520-bit word in every cycle. It has no
+reset and keeps flowing while ``rst_n`` is low. Between a pin and its tile
+register a bit passes one port buffer, and the 500 ps budgets apply at both
+edges.
+
+The block takes one covariance every 38.0 ``clk`` cycles in steady state, an
+eight-user group every 304 cycles, against the specification's 40 cycles for
+twelve tiles (top testbench, workload run, in the sign-off of *gre_top,
+routed*).
+
+Scan
+----
+
+The top has nine chains, from ``scan_in[n]`` to ``scan_out[n]``. In ``shift``
+``scan_en`` and ``scan_mode`` are high and both clocks run at 10 ns.
+``scan_mode`` also bypasses the strip's reset synchronizers, so the ``rst_n``
+pin resets the strip and clears the reset stage of every tile directly. Every
+flop of a chain is an ``SDFH``, whose only output is inverted, so a chain of
+odd length returns its input inverted.
+
+.. list-table:: Chains (``scan_chains.txt`` of ``build/gre_top`` and ``build/tile_run2``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - path
+   * - 0, 2, 4
+     - ``clk``
+     - 9,696
+     - tile segments ``up0`` and ``dn0`` of the four tiles in column 0, 1 or 2
+   * - 1, 3, 5
+     - ``clk``
+     - 9,700
+     - tile segments ``up1`` and ``dn1`` of the four tiles in column 0, 1 or 2
+   * - 6
+     - ``clk``
+     - 2,258
+     - strip core registers, west half
+   * - 7
+     - ``clk``
+     - 2,259 (inverts)
+     - strip core registers, east half
+   * - 8
+     - ``pclk``
+     - 69 (inverts)
+     - strip APB registers
+
+The tile segments hold 1,212 flops each, and ``dn1`` holds 1,213. Every chain
+shifts 256 bits through in the shift simulation, the tile's four on its
+stitched netlist (``make scan-sim-tile``) and the top's nine on the clock-tree
+netlists of both levels (``make SCAN_STAGE=cts scan-sim-top``). The six flops of
+the APB block's synchronizers are scan flops outside every chain. The release
+build leaves each tile's reset stage out of the chains, so its chain report
+gives the final lengths.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's M9 straps, 23 of each, 1.6 um wide, with
+``VSS`` centred at x = 4.0 um and ``VDD`` at 6.4 um and both repeating every
+17.28 um. The SoC feeds them from bumps at most 40 um apart on each rail.
+
+The IR figures assume bumps of 16 um on every second strap of each rail, each
+rail on a 34.56 um square grid, with the two rails interleaved as below. Each
+bump feeds its strap every 4 um along its footprint. The feed points are
+generated by ``flow/gre_top/bumps.py`` (``make power-sources``).
+
+=======  ==================================  ==================================
+rail     bump centres, x                     bump centres, y
+=======  ==================================  ==================================
+``VDD``  6.4 um + n x 34.56 um               17.28 um + m x 34.56 um
+``VSS``  21.28 um + n x 34.56 um             34.56 um + m x 34.56 um
+=======  ==================================  ==================================
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 0.5% inside the tile, fed where the top's M7 straps land on
+the tile's M6 straps, and 2.5% at the top, fed from the bumps. Each SRAM is
+taken as 6 mW.
+
+=========  ========  ============================================  ==============================
+level      share     measured                                      source
+=========  ========  ============================================  ==============================
+tile       0.5%      0.25% (1.7 mV at 23.7 mW)                     sign-off of *gre_tile, second
+                                                                   route*
+top        2.5%      3.44% (24.1 mV at 329 mW), 13 cells in the    sign-off of *gre_top, routed*
+                     bottom row under ``g_cov_ram[1]``; the rest
+                     of the top is below 2.5%
+=========  ========  ============================================  ==============================
+
+The top misses its share, and the sum of the two drops is 3.69% against the
+3% limit. The miss stands in the pending list.
 
 Software
 --------
 
-Software writes the shadow configuration registers and then CTRL.apply. A batch copies the active configuration when its dispatch starts, so a change that must take effect at a batch boundary waits for ``STARTED`` to show the previous batch before it applies. Errors in the covariance tags are counted in ``ERROR_COUNT`` and flagged in ``ERROR_FLAGS``, and a batch closed by an error is marked in its best-group word.
+Software writes the shadow configuration registers and then CTRL.apply. A batch
+copies the active configuration when its dispatch starts, so a change that must
+take effect at a batch boundary waits for ``STARTED`` to show the previous batch
+before it applies. Errors in the covariance tags are counted in
+``ERROR_COUNT`` and flagged in ``ERROR_FLAGS``, and a batch closed by an error
+is marked in its best-group word.
 
-Views
------
+Hand-off views
+--------------
 
-The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) are built by the flow. They have not been built yet, because the layout has reached placement only.
+``make handoff`` collects both levels into ``build/handoff/`` (the make
+variable ``HANDOFF``) from the finished builds named by the make variables
+``tile`` and ``top``. It never starts a stage of those builds again and stops
+when one of them has no finished files. Nothing under ``build/`` is committed.
+
+=============================  ===============================================  ================================
+file (for each level)          content                                          made by
+=============================  ===============================================  ================================
+``NAME.odb``, ``NAME.def``     routed database                                  finish stage of the build
+``NAME.gds``                   layout, with the SRAMs as empty cells because    GDS stage of the build
+                               the platform ships no layout for them
+``NAME.lef``                   abstract (``write_abstract_lef                   the hand-off, at SS
+                               -bloat_occupied_layers``)
+``NAME_slow.lib``,             timing model at SS, TT and FF                    the hand-off, one OpenROAD
+``NAME_typical.lib``,          (``write_timing_model``)                         session a corner
+``NAME_fast.lib``
+``NAME.v``, ``NAME.pg.v``      netlist without and with supply pins             finish stage, and the hand-off
+``NAME.spef``                  parasitics of the single extraction, used at     finish stage of the build
+                               every corner (ASAP7 has one rule set)
+``NAME.func.sdc``,             constraints of each mode                         copied from ``constraints/``
+``NAME.shift.sdc``
+``scan_chains.txt``            chain names, lengths and end flops               scan stage of the build
+``pin_order.csv`` (tile)       tile pins in order along each edge               copied from ``flow/gre_tile/``
+``runs/README.rst``            the table of runs                                copied from ``runs/``
+``manifest.txt``               SHA-256 and size of every file, the build and    the hand-off
+                               stage log that made it, the commit and whether
+                               the checkout had changes
+=============================  ===============================================  ================================
+
+Each Liberty view is written in an OpenROAD session with only its own corner
+loaded, because with several corners loaded every view takes the slow
+clock-to-output. The constraints are read with ``set_driving_cell`` ignored,
+because ``write_timing_model`` counts the driver of the clock port into every
+arc (17 ps of the tile's insertion delay at SS). The top's views are timed on
+the tile views written in the same hand-off.
+
+The SDC files source the sign-off library's ``at_mean_arrival`` for their port
+delays, so an SoC flow that reads them needs that procedure or its own
+equivalent (see Port budgets).
+
+Liberty view read back
+----------------------
+
+``make handoff`` (its step ``handoff-check``) reads the top's LEF and Liberty
+into an OpenROAD session of their own around a wrapper with one ``gre_top``
+instance, placed in R0 in a die with a 20 um margin, at SS, TT and FF. The
+wrapper's constraints put ``clk`` and ``pclk`` on their ports as propagated
+clocks and every other port 0 ps outside on its own clock, with 5 fF on every
+output. The views session of each corner times the routed netlist with its SPEF
+under the same port delays, so the two can be compared.
+
+The check fails when a pin is in one view and not the other, when a signal pin
+does not reach the outline, when one of M1 to M9 has no blockage, or when a
+port has no arc and is not one of the 20 that have none by design (``scan_en``
+and ``scan_mode``, which are constant in ``func``, ``apb_pwdata[31:16]``, which
+no register reads, and the reserved bits of ``grp_data``, which are 0). It is
+seen to fail on a copy of the abstract without ``grp_ready``
+(``handoff-cases``, with ``tests/cases/handoff_drop_pin.awk``).
+
+On the views of ``build/gre_top`` the check shows:
+
+* 1,472 signal pins in both views, all on the outline, as in the pin table
+  above, and the supply pins on M9;
+* blockages on M1 to M9 over the outline;
+* 1,452 pins with arcs at every corner: 694 setup and 691 hold checks and 739
+  clock-to-output arcs, the outputs with tables over a load of 1.44 to
+  92.16 fF and the input checks as single values;
+* the slack below, the netlist's figure first and the Liberty's second. An
+  input's setup slack is the latest arrival after the clock edge at the pin,
+  a negative hold slack at an input is how long after that edge its data must
+  stay, and the outputs leave more than a cycle after the edge at the pin
+  because of the block's latency.
+
+.. list-table:: Worst port slack, netlist with SPEF against the Liberty in the wrapper (``make handoff`` on ``build/gre_top``)
+   :header-rows: 1
+
+   * - interface
+     - setup at SS, in
+     - setup at SS, out
+     - hold at FF, in
+     - hold at FF, out
+   * - covariance
+     - 1218.7 / 1279.1 ps
+     - -253.6 / -205.8 ps
+     - -423.7 / -393.5 ps
+     - 530.4 / 675.6 ps
+   * - eigenmodes
+     - 1399.3 / 1454.6 ps
+     - -158.0 / -108.9 ps
+     - -443.5 / -414.6 ps
+     - 490.5 / 533.6 ps
+   * - group result
+     - 1292.4 / 1352.3 ps
+     - -191.0 / -148.7 ps
+     - -442.8 / -413.6 ps
+     - 505.7 / 549.7 ps
+   * - pass-through
+     - 1380.7 / 1411.7 ps
+     - -130.2 / -89.7 ps
+     - -432.2 / -411.5 ps
+     - 514.2 / 554.6 ps
+   * - APB
+     - 9655.2 / 9674.5 ps
+     - 9750.0 / 9746.6 ps
+     - -24.3 / -21.3 ps
+     - 75.4 / 90.5 ps
+   * - scan
+     - 1399.9 / 1437.0 ps
+     - -361.9 / -300.5 ps
+     - -423.8 / -394.0 ps
+     - 88.6 / 103.6 ps
+
+The Liberty is optimistic against the netlist everywhere except at the APB
+outputs at SS (3.4 ps), by up to 61.4 ps for setup at SS (``scan_out[5]``) and
+up to 145.2 ps for hold at FF (``cov_ready``). The setup difference at the
+outputs is close to the gap between the inverted clock tree paths (45.2 ps at
+SS). An SoC that times the block from its Liberty must keep these margins, and
+the netlist with its SPEF is the reference for the ports.
+
+The check does not show the timing inside the block, which the model leaves
+out, nor the shift mode, because the views are written in ``func`` only. The
+wrapper's nets are ideal and its pins unplaced, so the load of the SoC's wiring
+and the pin access of a router are not checked, and the block is checked in R0
+only.
+
+Estimates
+---------
+
+These figures rest on the tile's abstract views or on the SRAM's typical-only
+model and are estimates:
+
+* the top's Liberty views and every port slack of the top, which time each tile
+  by its Liberty view and the SRAMs by their typical model at every corner
+  (with 10% derates in place of 5%);
+* the arrivals at the tile registers, which add the insertion delay of the tile
+  view to the arrival at the tile's clock pin;
+* the top's IR drop and power, which take each SRAM as 6 mW.
+
+The flat timing of the array links both netlists with their SPEFs and does not
+rest on the tile views, but it still times the SRAMs by their typical model.

@@ -191,14 +191,16 @@ The APB3 slave runs on ``pclk``, with a 12-bit byte address and 32-bit data. Eve
      - 0
      - bits 7:0 sequence number of the last batch that copied the active configuration, bit 8 set once a batch has started since the core reset
 
+``BATCH_COUNT`` and ``USER_COUNT`` count a word when the output stage of its port takes it, so they can run up to two words ahead of the port while ``grp_ready`` or ``eig_ready`` is low.
+
 All registers live in the core domain and reset with ``rst_n``. A batch copies the active configuration when its dispatch starts, so every user of a batch is rated with one set of values. To change the configuration between two batches, software writes the shadow registers, waits until ``STARTED`` shows the earlier batch, and then writes CTRL.apply before it sends the first word of the later batch.
 
 Reset behaviour
 ---------------
 
-A core reset (``rst_n`` low) clears every batch in flight, both buffers, the configuration and the counters. While it lasts, ``cov_ready``, ``eig_valid`` and ``grp_valid`` are low, and an APB access completes with PSLVERR. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. ``cov_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, once the release has passed ``rst_sync``, and a word offered from the first cycle is taken then. An APB access that starts from the third ``pclk`` edge after ``rst_n`` rises completes normally, once the release has passed the two-flop synchronizer. An access that starts earlier ends exactly once, with or without PSLVERR.
+A core reset (``rst_n`` low) clears every batch in flight, both buffers, the configuration and the counters. ``cov_ready``, ``eig_valid`` and ``grp_valid`` fall when ``rst_n`` falls, without waiting for a ``clk`` edge, and stay low while it lasts, whatever state the registers held before. An APB access completes with PSLVERR while it lasts. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. ``cov_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, once the release has passed ``rst_sync``, and a word offered from the first cycle is taken then. ``eig_valid`` and ``grp_valid`` stay low after the release until words taken after it give results. An APB access that starts from the third ``pclk`` edge after ``rst_n`` rises completes normally, once the release has passed the two-flop synchronizer. An access that starts earlier ends exactly once, with or without PSLVERR.
 
-An APB reset (``presetn`` low) clears only the APB side. Core traffic and configuration are not affected. An access in flight is abandoned, and the acknowledge of that access can never complete a later one, because each request carries a sequence bit that its acknowledge echoes.
+An APB reset (``presetn`` low) clears only the APB side. Core traffic and configuration are not affected. ``apb_pready`` is low while ``presetn`` is low, and it is never high outside a transfer. An access in flight is abandoned, and the acknowledge of that access can never complete a later one, because each request carries a sequence bit that its acknowledge echoes.
 
 Where requests meet
 -------------------

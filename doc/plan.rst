@@ -87,16 +87,41 @@ Clocks and reset
      - ``func`` and ``shift``
      - APB slave
 
-Each tile has its own clock tree from its ``clk`` pin. The top's registers get their tree from the tree builder, with the tile and SRAM clock pins taken off the clock net while it runs, because the builder would put them on one tree with the clock gates. The twelve tile clock pins then get a tree built by the flow: a spine on M7 over the middle tile column with a buffer in each horizontal channel, and in each channel a row driver that feeds a leaf buffer under every clock pin of the row. No wire of it is longer than one tile pitch. Delay buffers are then added where whole branches, or registers beside a later clock gate, come early, until the registers of the strip and of the tiles (each tile's clock pin plus the insertion delay of its timing view) lie within the skew allowance. The SRAM clock pins are clocked about 50 ps early, because their read paths have about 600 ps to spare and their inputs need 50 ps of hold. The skew target across tiles and top is 100 ps.
+Each tile has its own clock tree from its ``clk`` pin, built by the tree builder from SLVT buffers. The top's registers get their tree from the tree builder too, with the tile and SRAM clock pins taken off the clock net while it runs, because the builder would put them on one tree with the clock gates.
 
-``rst_n`` asserts asynchronously through ``rst_sync`` and is released synchronously. Registers use synchronous reset from that signal, because ASAP7 scan flops have no asynchronous reset. A clock gate in front of a control register is enabled while reset is asserted, so that the register resets. The reset reaches each tile row through one register stage per tile. Ready outputs are held low while their domain is in reset.
+The twelve tile clock pins get a tree of their own, built by the flow (``flow/gre_top/cts.tcl``). A root buffer beside the ``clk`` port drives a spine of wide M7 that runs up over the middle tile column. The spine has a buffer in each horizontal channel, the only places between the strip and the top row where cells can stand. Each spine buffer drives the next one and its row's driver, whose wide M6 wire runs along the channel to the three clock pins of the row. The top row is reached through the most spine stages, so each lower row gets delay buffers in front of its driver until its pins are reached at the top row's time. These nets carry the non-default rule ``clock_trunk`` (twice the width and twice the spacing on M6 and M7). After global routing their guides are drawn again on M6 and M7 only, with a stack of vias at each pin, so that detailed routing keeps them there. The register tree's nets are routed on M4 to M7 by the global router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value at SS
+     - reason
+   * - trunk wire
+     - M6 and M7 at 64 nm width, about 6.3 ohm/um and 0.17 fF/um
+     - half the resistance of a minimum-width M7 wire (12.5 ohm/um), for little more capacitance
+   * - stage length
+     - 129.6 um, one tile pitch
+     - 0.82 kohm and 22 fF a stage, whose distributed delay (0.38 RC, about 7 ps) is small against the driver's
+   * - trunk buffer
+     - ``BUFx16f`` SLVT, about 40 ps a stage with its wire
+     - a repeater between two channels would have to stand over a tile, and it would add about 25 ps of its own to save a few ps of wire delay, so one buffer a channel is the spacing. A larger buffer loads the stage before it with more than it gains
+   * - row delay buffer
+     - ``BUFx4`` LVT, about 28 ps
+     - lower rows lag the top row by three, two and one spine stage
+
+The spine's four stages put the top row's pins about 290 ps after the port at SS, and the register tree of the strip is padded with delay buffers until its registers lie within the skew allowance of the latest register. With the tiles' insertion delay of about 170 ps, the registers of the whole block sit at about 475 ps on average at SS, against about 910 ps with the first distribution, which was a string of small repeaters of at most 60 um. The 5% derates then cost a port path about 45 ps instead of about 90.
+
+The SRAM clock pins lead the register mean. Their inputs need 50 ps of hold at every corner, so the lead is set by the fast corner. A register that writes an SRAM and the SRAM itself part in the upper levels of the strip's tree, and below that point the register's clock path is about N long. At FF, with the 5% derates, the hold slack at an SRAM input is about 1.05 L - 0.1 N + 0.95 t - 58 ps, where L is the lead, t the register's clock-to-output and wire delay (about 30 ps) and 58 ps the SRAM's hold plus the 8 ps of uncertainty. With N about 0.6 x 300 ps at FF, a lead of about 50 ps at FF holds without hold buffers, and the clock tree's delays at FF are about 0.6 of those at SS, so the lead is set to 90 ps at SS. The SRAM's own timing has a typical view only and carries a 10% derate. The lead adds about 95 ps to the setup slack of its read paths at SS, and its write inputs lose it from their setup slack. The lead also takes 0.95 L from the hold slack of the read paths, which therefore need the SRAM's clock-to-output at 0.9 of its typical value plus the wire to exceed about 80 ps plus the capturing register's hold at FF. The SRAM clock pins are a scheduled offset, outside the 100 ps skew target of the registers. The skew target across tiles and top is 100 ps.
+
+``rst_n`` asserts asynchronously through ``rst_sync`` and is released synchronously. Registers use synchronous reset from that signal, because ASAP7 scan flops have no asynchronous reset. A clock gate in front of a control register is enabled while reset is asserted, so that the register resets. Each tile takes its reset from a reset stage of its own, a one-flop ``rst_sync`` fed by the tile below or, in row 0, by the strip's synchronized reset. The stages clear asynchronously, so every tile enters reset at the first edge after the core reset falls, or at the next one when it falls within the clear delay of a column before an edge, and they release on ``clk``, so tile row k leaves reset k + 1 cycles after the strip. Ready outputs are held low while their domain is in reset.
 
 The APB side learns that the core is in reset from an ordinary two-flop ``pclk`` synchronizer of ``rst_n``. An asynchronously cleared flag would change inside the setup window of APB registers that are not being reset, so that the state register and the PSLVERR register could disagree. The two flops cost two ``pclk`` cycles, which is why ``rst_n`` must stay low for at least five ``pclk`` cycles: the request of an access that meets the reset is then withdrawn before the core leaves reset.
 
 Test
 ----
 
-Scan flops replace every register except the reset synchronizers. Clock-gate test enables follow ``scan_en``. Each tile column forms two chains, up through the four tiles on ``scan_up_*``, across a short loop on the north edge of the top tile, and down on ``scan_dn_*``. The strip's core registers form two chains and its APB registers one. ``scan_mode`` bypasses the reset synchronizers. In ``shift`` both clocks run at 10 ns.
+Scan flops replace every register except the flops of the reset synchronizers and the reset stage of each tile. Clock-gate test enables follow ``scan_en``. Each tile column forms two chains, up through the four tiles on ``scan_up_*``, across a short loop on the north edge of the top tile, and down on ``scan_dn_*``. The strip's core registers form two chains and its APB registers one. ``scan_mode`` bypasses the strip's reset synchronizers, so in test the ``rst_n`` pin clears the reset stage of every tile directly. In ``shift`` both clocks run at 10 ns.
 
 .. include:: plan/scan.rst
 
@@ -113,3 +138,7 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen at commit ``cdd87a0``, whose tile changes were called for by the first routed tile (the write-back decode and the issue-control copies in the section Step schedule). After it, a change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and the commit that makes it names that reason. Timing that the layout misses after the freeze is repaired in the flow and its ECO stages rather than in the RTL.
+
+The tile's reset stage has changed since the freeze. The gate-level simulation report of the top's sign-off showed all 24 runs stopped at the first clock edge, on the ``done_held`` assertion of ``eig_sort``. Each tile took its reset from a plain register of the reset chain, so from a random start a tile ran without reset for up to four cycles. The stage is now a one-flop ``rst_sync`` with asynchronous clear, as described in the section Reset of Column chain. ``rst_sync`` gained the parameter ``STAGES`` for it. The stage is a non-scan flop, and the tile's scan chains leave it out. The top bench's run from a random start then still stopped at the first edge in six of ten seeds: a stage whose ``rst_in_n`` starts low sees no falling edge in a two-state simulation, so it kept its random value until the first clock edge. The stage's output is therefore gated with ``rst_in_n`` (parameter ``GATE_OUTPUT``), which makes ``rst_in_n`` to ``rst_out_n`` a path without a register (section Tile port budgets).
+
+The group result and eigenmode outputs each gained an output stage, a ``skid_buffer`` between the result unit and the pins (``u_grp_stage`` and ``u_eig_stage`` in ``gre_top``). At the clock tree of the first top built with the new distribution, ``grp_ready`` missed its 450 ps budget by 97.5 ps on 107 endpoints and ``eig_ready`` its 500 ps budget by 64.4 ps, because each ready fanned out through the group table and the egress state. The stages take the ready into a few registers next to the pins, and they add one cycle of latency to each output stream without changing its order or rate.

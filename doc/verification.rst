@@ -26,7 +26,16 @@ Bench timing
 
 Inputs are driven at the falling edge of their clock and outputs are sampled a quarter period before the next rising edge, so the same bench runs on the RTL and on zero-delay netlists. A transfer is counted when valid and ready are both high at that sample. ``clk`` takes its period from ``+period_ns``. ``pclk`` has a period of 10 ns, and its rising edges come 0.87 ns after a rising edge of ``clk``. The random stimulus comes from the bench's own xorshift generator, so a run does not depend on the simulator's seed, and bench state is set before it is used.
 
-At time 0 every reset is low. ``presetn`` rises at 57.1 ns and ``rst_n`` at 127.4 ns, which is more than five ``pclk`` cycles. The tile bench holds ``rst_in_n`` low for the first 20 cycles.
+Every reset is high at time 0 and falls at 0.1 ns, before the first edge of either clock, so that the asynchronous clears act on whatever state the registers start in. ``presetn`` rises at 57.1 ns and ``rst_n`` at 127.4 ns, which is more than five ``pclk`` cycles. The tile bench holds ``rst_in_n`` low for the first 20 cycles.
+
+Random start
+~~~~~~~~~~~~
+
+The reset run of the tile bench and the corereset run of the top bench start every register at a random value. Their plusargs carry ``+verilator+rand+reset+2 +verilator+seed+1``, which gives every variable without an initial value a random one in a build with ``--x-initial unique``, as the sign-off bench build is. The bench's own variables are set before they are used, so only the design starts at random. Every check of these runs holds from the first sample, and any assertion of the RTL that fires fails the run.
+
+``make -C tests/unit/tile_chain reset-stage`` builds the column chain unit bench and both testbenches on a copy of the RTL and on a copy patched by ``tests/cases/tile_chain/plain_reset_stage.patch``, which turns the tile's reset stage back into the plain register that it was before its asynchronous clear. The reset run of the unit bench and the two runs above must pass on the first copy and fail on the second. On the patched copy the unit bench stops at the ``rst_out_n`` check of tile 0 at the first reset in mid traffic, and the tile run stops at the ``write_decode_ahead`` assertion at the first rising edge of ``clk``.
+
+The corereset run fails on the present RTL, and so does the ``reset-stage`` target. The run stops at the first rising edge of ``clk`` on the ``done_held`` assertion of ``eig_sort`` in tile ``g_row[0].g_col[0]``. The RTL describes the clear of ``rst_sync`` as an event on the falling edge of ``rst_in_n``. A tile stage whose ``rst_in_n`` starts low, because the stage below it or the strip's synchronizer started at 0, sees no falling edge, keeps a random 1 until the first rising edge of ``clk``, and the tile's registers take that edge out of reset. A flop with asynchronous clear is cleared by the level, so silicon does not do this, but the gate-level simulation of sign-off starts from random values too and meets the same fault. Of ten starts of corereset (seeds 1 to 8 of ``+verilator+rand+reset+2``, all ones and all zeros), seeds 1, 2, 4, 5, 6 and 8 fail this way and the others pass.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -82,11 +91,11 @@ The bench drives the south side as the strip does: five-beat packets in consecut
    * - pass-through
      - ``pt_out`` equals ``pt_in`` of one cycle before, also during reset (R9).
    * - reset
-     - ``rst_out_n`` equals ``rst_in_n`` of one cycle before. ``cov_out_valid``, ``res_out_valid`` and ``res_in_ready`` are low in every cycle whose previous edge found the tile's own reset register low, which is from the second cycle after ``rst_in_n`` falls.
+     - ``rst_out_n`` is high exactly when ``rst_in_n`` is high and was high one cycle before, so it falls with ``rst_in_n`` and rises one cycle after it. The tile is in reset at an edge at which ``rst_in_n`` is low or was low at the edge before. ``cov_out_valid``, ``res_out_valid`` and ``res_in_ready`` are low in every cycle whose previous edge found the tile in reset, from the first sample on.
    * - scan enable
      - ``scan_en_out`` equals ``scan_en_in`` in every cycle. ``scan_en_in`` is pulsed three times during the first reset.
 
-The bench raises ``scan_en_in`` twice while the tile is held in reset, to check the feed-through to ``scan_en_out``. A scan netlist shifts its chains on those edges, so the pass-through, ``rst_out_n`` and the valid and ready checks skip the sample with the enable high and the two after it, until the reset stage and the registers behind it have loaded again.
+The bench raises ``scan_en_in`` twice while the tile is held in reset, to check the feed-through to ``scan_en_out``. A scan netlist shifts its chains on those edges, so the pass-through and the valid and ready checks skip the sample with the enable high and the one after it, until the registers have loaded again. ``rst_out_n`` is checked in every cycle, because the reset stage is outside the chains.
 
 The bench stops driving ``cov_in`` and ``res_in`` when it lowers ``rst_in_n`` and holds ``res_out_ready`` low for that cycle and the next, as the strip's receiver does. The first packet after a reset has its header on ``cov_in`` in the first cycle after the tile's own reset, which is the second cycle after ``rst_in_n`` rises.
 
@@ -143,7 +152,7 @@ A step of more than 48 cycles breaks the second bound within a few sweeps even w
      -
    * - reset
      - random
-     - Merge traffic with four resets of 12 cycles during an input packet, 50 cycles during a result packet, 5 cycles during a packet from above, and one cycle with both slots busy. Each is followed by a packet in the first cycle after the tile's reset.
+     - Random start. Merge traffic with four resets of 12 cycles during an input packet, 50 cycles during a result packet, 5 cycles during a packet from above, and one cycle with both slots busy. Each is followed by a packet in the first cycle after the tile's reset.
      - reset, results after every reset
      - R9
    * - hold
@@ -187,9 +196,9 @@ The bench sends the ``cov`` stream, configures each batch through APB, and takes
    * - pass-through
      - ``pt_out`` equals ``pt_in`` of three ``clk`` cycles before, in every cycle.
    * - core reset
-     - ``cov_ready``, ``eig_valid`` and ``grp_valid`` are low in every ``clk`` sample whose previous sample also found ``rst_n`` low.
+     - ``cov_ready``, ``eig_valid`` and ``grp_valid`` are low in every ``clk`` sample from the fall of ``rst_n`` until three rising edges of ``clk`` have found it high, and ``cov_ready`` is high in the sample after the third. ``eig_valid`` and ``grp_valid`` stay low until a ``cov`` word has been taken since the reset.
    * - APB reset
-     - ``apb_pready`` is low in every ``pclk`` sample whose previous sample also found ``presetn`` low.
+     - ``apb_pready`` is low in every ``pclk`` sample in which ``presetn`` or ``apb_psel`` is low.
    * - APB
      - Every access that meets no reset ends within 200 ``pclk`` cycles and without PSLVERR.
 
@@ -264,8 +273,8 @@ The first and the last of these are checked on alternate trials. A ``STATUS`` re
      - R7, S1
    * - corereset
      - batches
-     - ``rst_n`` falls once a third of the ``eig`` words and a best word have been taken, and ``STATUS`` is read during the reset. At the release the stream starts again with its first word on ``cov_data``, and ``ID`` is read at the first and at the third ``pclk`` edge.
-     - core reset, and the traffic after it
+     - Random start. ``rst_n`` falls again once a third of the ``eig`` words and a best word have been taken, and ``STATUS`` is read during that reset. At both releases the stream starts with its first word on ``cov_data`` in the first cycle, and ``ID`` is read at the first and at the third ``pclk`` edge. The run reads no reset values after the first reset, because its stream is already running then.
+     - core reset, the first word taken in the third cycle after each release, and the traffic after it
      - R9
    * - apbreset_alone
      - batches
@@ -299,7 +308,7 @@ Watchdogs
 Not covered
 -----------
 
-The scan chains are not exercised by these benches (scan enable only). At the tile merge the bench checks that a waiting packet from above never waits for two own packets in a row, but it cannot see when an own packet is complete in the output buffer, so the opposite case of round robin is left to the unit bench of the column chain. ``STATUS`` bit 2 is read only when it must be 0, and the cycle in which ``cov_ready`` rises after a core reset is not checked.
+The scan chains are not exercised by these benches (scan enable only). At the tile merge the bench checks that a waiting packet from above never waits for two own packets in a row, but it cannot see when an own packet is complete in the output buffer, so the opposite case of round robin is left to the unit bench of the column chain. ``STATUS`` bit 2 is read only when it must be 0.
 
 In ``gre_top`` both slots of a tile are not done together in practice. That needs the tile's output buffer to stay full while one of its slots is loaded again and runs at least one sweep, about 160 cycles, and the strip drains a column much faster, because the collector serves it within two packets of the other columns and a column holds at most eight packets. The tile bench covers that case in hold and reorder. Likewise, the top runs load a given tile slot in each cycle of its frame only by chance, while the phases run of the tile bench loads both slots in every cycle of their frames.
 

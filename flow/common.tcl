@@ -230,3 +230,90 @@ proc mend_hold {margin cell setup_floor rounds} {
   }
   return $count
 }
+
+# guides of the nets under a non-default rule, drawn on the trunk layers in place of the global router's: a
+# stack from each pin up to them, the horizontal layer along the driver's row and the vertical layer along
+# each load's column; a load pin on a block is reached on its own layer from the driver's row. nets shorter
+# than min_span lose the rule and keep the router's guides
+proc trunk_guides {rule horizontal vertical min_span margin} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set top_level [[$tech findLayer $vertical] getRoutingLevel]
+  set nets 0
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr eq "NULL" || [$ndr getName] ne $rule} continue
+    set pins {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] -> x y
+      set level 1
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      set pin [list [expr {$x / $step_x}] [expr {$y / $step_y}] $level $iterm]
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+      } else {
+        lappend pins $pin
+      }
+    }
+    set xs [lmap pin [concat [list $driver] $pins] {lindex $pin 0}]
+    set ys [lmap pin [concat [list $driver] $pins] {lindex $pin 1}]
+    if {$driver eq "" || max(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * $step_x,
+        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) * $step_y) < [dbu $min_span]} {
+      $net setNonDefaultRule NULL
+      continue
+    }
+    $net clearGuides
+    lassign $driver driver_x driver_y
+    set boxes {}
+    lappend boxes [list $driver_x $driver_y 1 $top_level]
+    foreach pin $pins {
+      lassign $pin x y level
+      lappend boxes [list [expr {min($x, $driver_x)}] $driver_y [expr {max($x, $driver_x)}] $driver_y $horizontal]
+      if {$level > 1} {
+        lappend boxes [list $x [expr {min($y, $driver_y)}] $x [expr {max($y, $driver_y)}] [$tech findRoutingLayer $level]]
+        lappend boxes [list $x $driver_y $level [[$tech findLayer $horizontal] getRoutingLevel]]
+      } else {
+        lappend boxes [list $x [expr {min($y, $driver_y)}] $x [expr {max($y, $driver_y)}] $vertical]
+        lappend boxes [list $x $driver_y [[$tech findLayer $horizontal] getRoutingLevel] $top_level]
+        lappend boxes [list $x $y 1 $top_level]
+      }
+    }
+    foreach box $boxes {
+      if {[llength $box] == 4} {
+        # a stack of vias in one gcell, between two routing levels
+        lassign $box x y low high
+        for {set level $low} {$level < $high} {incr level} {
+          set guide [odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] \
+            [gcell_box $x $y $x $y $step_x $step_y $margin] 0]
+          if {$level == $low && $low == 1} {
+            $guide setIsConnectedToTerm 1
+          }
+        }
+        odb::dbGuide_create $net [$tech findRoutingLayer $high] [$tech findRoutingLayer $high] \
+          [gcell_box $x $y $x $y $step_x $step_y $margin] 0
+      } else {
+        lassign $box x0 y0 x1 y1 layer
+        if {![string is integer $layer] && [string match M* $layer]} {
+          set layer [$tech findLayer $layer]
+        }
+        odb::dbGuide_create $net $layer $layer [gcell_box $x0 $y0 $x1 $y1 $step_x $step_y $margin] 0
+      }
+    }
+    incr nets
+  }
+  return $nets
+}
+
+proc gcell_box {x0 y0 x1 y1 step_x step_y margin} {
+  return [odb::new_Rect [expr {($x0 - $margin) * $step_x}] [expr {($y0 - $margin) * $step_y}] \
+    [expr {($x1 + $margin + 1) * $step_x}] [expr {($y1 + $margin + 1) * $step_y}]]
+}
+

@@ -29,7 +29,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+# slvt cells are allowed for the last setup paths
+unset_dont_use $slvt_cells
+set_dont_use [lsearch -all -inline -not -exact $dont_use $slvt_cells]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+set_dont_use $slvt_cells
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set mended [mend_hold $eco_hold_margin HB1xp67_ASAP7_75t_L 40 5]
@@ -57,15 +61,44 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+set changed [dict size $touched]
+
+# the wires of every net within reach of a new, resized or moved cell go too: with only the changed nets free,
+# the router kept shorting a new pin against untouched m2 wires beside it, round after round
+set reach [dbu $eco_clear_radius]
+set bin [dbu 5.0]
+set near {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+      dict set near $x,$y 1
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {![dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $changed nets of changed cells and [expr {[dict size $touched] - $changed}] nets around them to route again"
 global_route -end_incremental
-detailed_route -output_drc $build/eco.drc.rpt -verbose 1
+detailed_route -output_drc $build/eco.drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
 
 # filler placement in this session, after remove_fillers, spends its time in the instance name table
 # (dbInst::create), so the fill is placed by flow/fill.tcl in a session of its own

@@ -14,8 +14,8 @@ $(top)/eco.odb: $(top)/route.odb flow/eco.tcl flow/fill.tcl
 	grep -E '^(eco_start|eco):' $(top)/eco.log
 	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill.log)
 
-# the top finishes from its routed database; its eco stage is run on demand (make top-eco)
-$(top)/finish.odb: $(top)/route.odb flow/gre_top/finish.tcl
+# the top finishes from its eco stage
+$(top)/finish.odb: $(top)/eco.odb flow/gre_top/finish.tcl
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/finish.tcl,$(top)/finish.log)
 	grep -E '^finish:' $(top)/finish.log
 

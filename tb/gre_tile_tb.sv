@@ -47,7 +47,7 @@ module gre_tile_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_in_n = 1'b0;
+  logic rst_in_n = 1'b1;
   logic rst_out_n;
   logic scan_en_in = 1'b0;
   logic scan_en_out;
@@ -159,9 +159,9 @@ module gre_tile_tb;
   bit in_known = 1'b0;
   bit in_counted = 1'b0;
 
-  // values seen at the previous sample
-  logic prev_rst = 1'b1;
-  logic tile_rst = 1'b1;
+  // values seen at the previous sample, as the first edge leaves them with the reset low
+  logic prev_rst = 1'b0;
+  logic tile_rst = 1'b0;
   logic [129:0] prev_pt = '0;
   logic prev_in_valid = 1'b0;
   logic prev_in_last = 1'b0;
@@ -414,15 +414,17 @@ module gre_tile_tb;
   endfunction
 
   // checks, just before the rising edge
-  // a high scan enable shifts the chains of a scan netlist, so the registered outputs are not judged until the
-  // reset stage and the registers behind it have loaded again
+  // a high scan enable shifts the chains of a scan netlist, so the registered outputs are not judged until they
+  // have loaded again, while the reset stage is outside the chains and is judged in every cycle
   function automatic void check_pins();
     if (scan_en_out !== scan_en_in) error($sformatf("scan_en_out %b with scan_en_in %b", scan_en_out, scan_en_in));
+    if (rst_out_n !== (rst_in_n && prev_rst)) begin
+      error($sformatf("rst_out_n %b with rst_in_n %b now and %b one cycle before", rst_out_n, rst_in_n, prev_rst));
+    end
     if (scan_settle > 0) scan_settle--;
-    if (scan_en_in) scan_settle = 3;
-    if (samples < 2 || scan_settle > 0) return;
+    if (scan_en_in) scan_settle = 2;
+    if (scan_settle > 0) return;
     if (pt_out !== prev_pt) error($sformatf("pt_out %h, expected pt_in of one cycle before %h", pt_out, prev_pt));
-    if (rst_out_n !== prev_rst) error($sformatf("rst_out_n %b, expected rst_in_n of one cycle before %b", rst_out_n, prev_rst));
     if (!tile_rst) begin
       if (cov_out_valid !== 1'b0) error("cov_out_valid high in reset");
       if (res_out_valid !== 1'b0) error("res_out_valid high in reset");
@@ -597,8 +599,9 @@ module gre_tile_tb;
     last_source = source;
   endfunction
 
+  // the tile is in reset at an edge when rst_in_n is low at that edge or at the edge before
   function automatic void remember();
-    tile_rst = prev_rst;
+    tile_rst = rst_in_n && prev_rst;
     prev_rst = rst_in_n;
     prev_pt = pt_in;
     prev_in_valid = cov_in_valid;
@@ -612,6 +615,9 @@ module gre_tile_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
   end
+
+  // the reset falls before the first rising edge, so that its asynchronous clear acts on any start state
+  initial #0.1 rst_in_n = 1'b0;
 
   // one bench cycle: drive after the falling edge, sample a quarter period before the rising edge
   always @(negedge clk) begin

@@ -19,6 +19,7 @@ module gre_top_tb;
   localparam real PCLK_START_NS = 3.37;
   localparam real RESET_NS = 62.0;
   localparam int APB_TIMEOUT = 200;
+  localparam int RELEASE_EDGES = 3;
   localparam int POLL_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 250000;
   localparam int STALL_LIMIT = 20000;
@@ -70,9 +71,9 @@ module gre_top_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic cov_valid = 1'b0;
   logic cov_ready;
   logic [127:0] cov_data = '0;
@@ -159,9 +160,7 @@ module gre_top_tb;
 
   // bench state
   longint cycle = 0;
-  int samples = 0;
   int pt_samples = 0;
-  int psamples = 0;
   int errors = 0;
   int epoch = 0;
   event clk_sampled;
@@ -178,8 +177,9 @@ module gre_top_tb;
   bit grp_hold_low = 1'b0;
   int eig_stall_left = 0;
   int grp_stall_left = 0;
-  logic prev_rst = 1'b0;
-  logic prev_presetn = 1'b0;
+  int release_edges = 0;
+  bit cov_since_reset = 1'b0;
+  int taken_edges = 0;
   logic [PT_WIDTH-1:0] pt_history [0:PT_STAGES];
   bit first_word_early = 1'b0;
 
@@ -429,6 +429,13 @@ module gre_top_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // both resets fall before the first edge of either clock, so that their asynchronous clears act on any start state
+  initial begin
+    #(0.1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
+
   initial begin
     #(PCLK_START_NS);
     forever #(PCLK_NS / 2.0) pclk = ~pclk;
@@ -480,12 +487,20 @@ module gre_top_tb;
     end
   endfunction
 
+  // the core is quiet from the fall of rst_n until its release has passed rst_sync and the ingress ready register
   function automatic void check_quiet();
-    if (samples >= 2 && !prev_rst && !rst_n) begin
-      if (cov_ready !== 1'b0) error("cov_ready high in core reset");
-      if (eig_valid !== 1'b0) error("eig_valid high in core reset");
-      if (grp_valid !== 1'b0) error("grp_valid high in core reset");
+    if (!rst_n) cov_since_reset = 1'b0;
+    if (release_edges < RELEASE_EDGES) begin
+      if (cov_ready !== 1'b0) error($sformatf("cov_ready high in core reset, %0d edges after rst_n rose", release_edges));
+      if (eig_valid !== 1'b0) error($sformatf("eig_valid high in core reset, %0d edges after rst_n rose", release_edges));
+      if (grp_valid !== 1'b0) error($sformatf("grp_valid high in core reset, %0d edges after rst_n rose", release_edges));
+    end else if (release_edges == RELEASE_EDGES && cov_ready !== 1'b1) begin
+      error("cov_ready low in the third cycle after rst_n rose");
     end
+    if (!cov_since_reset && (eig_valid !== 1'b0 || grp_valid !== 1'b0)) begin
+      error($sformatf("eig_valid %b grp_valid %b before any cov word was taken since the core reset", eig_valid, grp_valid));
+    end
+    if (cov_valid && cov_ready === 1'b1) cov_since_reset = 1'b1;
   endfunction
 
   function automatic void check_eig_word(logic [128:0] word);
@@ -588,7 +603,7 @@ module gre_top_tb;
     eig_held = {eig_last, eig_data};
     grp_hold = rst_n && grp_valid === 1'b1 && grp_ready === 1'b0;
     grp_held = grp_data;
-    if (!rst_n || samples < 2) return;
+    if (!rst_n) return;
     if (eig_valid === 1'b1 && eig_ready === 1'b1) begin
       if (eig_taken >= passes * eig_count) error($sformatf("eig word %h after the last expected one", eig_data));
       else check_eig_word({eig_last, eig_data});
@@ -612,8 +627,6 @@ module gre_top_tb;
     #(period_ns / 4.0);
     check_quiet();
     watch_outputs();
-    prev_rst = rst_n;
-    samples++;
     if (eig_hold_low || grp_hold_low) last_progress = cycle;
     if (cycle > CYCLE_LIMIT) begin
       error($sformatf("watchdog: run still going after %0d cycles", CYCLE_LIMIT));
@@ -627,12 +640,17 @@ module gre_top_tb;
     -> clk_sampled;
   end
 
+  // rising edges that found rst_n high since it last fell
+  always @(posedge clk) begin
+    if (!rst_n) release_edges = 0;
+    else if (release_edges < 1000) release_edges++;
+  end
+
   // APB domain
   always @(negedge pclk) begin
     #(PCLK_NS / 4.0);
-    if (psamples >= 2 && !prev_presetn && !presetn && apb_pready !== 1'b0) error("apb_pready high in APB reset");
-    prev_presetn = presetn;
-    psamples++;
+    if (!presetn && apb_pready !== 1'b0) error("apb_pready high in APB reset");
+    if (!apb_psel && apb_pready !== 1'b0) error("apb_pready high outside a transfer");
     -> pclk_sampled;
   end
 
@@ -869,6 +887,7 @@ module gre_top_tb;
       if (epoch != my_epoch) return;
       if (cov_ready === 1'b1 && rst_n === 1'b1) break;
     end
+    taken_edges = release_edges;
     if (index % words == batch_first[int'(word_batch[index % words])]) begin
       batch_accept[(index / words) * batches + int'(word_batch[index % words])] = cycle;
     end
@@ -893,6 +912,10 @@ module gre_top_tb;
       if (early && index == 0) begin
         send_word(index, 1'b1);
         if (epoch != my_epoch) return;
+        if (taken_edges != RELEASE_EDGES) begin
+          error($sformatf("first word after the core reset taken %0d edges after rst_n rose, expected %0d", taken_edges + 1,
+                          RELEASE_EDGES + 1));
+        end
       end
 
       if (index % words == batch_first[batch % batches] && !batch_dropped[batch % batches]) begin
@@ -1223,41 +1246,10 @@ module gre_top_tb;
     grp_hold = 1'b0;
   endfunction
 
-  // core reset in mid traffic, then the whole stream again from its first cycle
-  task automatic core_reset_test();
-    start_stream();
-    while (eig_taken < eig_count / 3 || best_taken < 1) @(clk_sampled);
-    @(negedge clk);
-    #(0.1);
-    rst_n = 1'b0;
-    core_reset_begin();
-    $display("rst_n low at cycle %0d with %0d cov words sent and %0d eig words taken", cycle, cov_accepted, eig_taken);
-
-    // an access during the reset ends with PSLVERR
-    #(4 * PCLK_NS);
-    apb_lock();
-    apb_transfer(1'b0, REG_STATUS, '0, 1'b0);
-    if (!apb_ended || !apb_error || !apb_rdata[0]) begin
-      error($sformatf("STATUS read in core reset: ended %b PSLVERR %b data %h", apb_ended, apb_error, apb_rdata));
-    end
-    apb_unlock();
-    #(RESET_NS);
+  // the stream from the first cycle after the release, with an ID read at the first and at the third pclk edge
+  task automatic release_core();
     @(negedge pclk);
     #(0.3);
-
-    // scoreboards start again with the stream
-    eig_taken = 0;
-    eig_last_taken = 0;
-    best_taken = 0;
-    next_best = 0;
-    group_taken_total = 0;
-    lowest_open_group = 0;
-    last_eig_group = -1;
-    for (int i = 0; i < 4 * MAX_GRP; i++) begin
-      line_taken[i] = 1'b0;
-      group_done[i] = 1'b0;
-    end
-    cov_accepted = 0;
     core_state_reset();
     first_word_early = 1'b1;
     rst_n = 1'b1;
@@ -1275,6 +1267,42 @@ module gre_top_tb;
       error($sformatf("first read after the core left reset: ended %b PSLVERR %b data %h", apb_ended, apb_error, apb_rdata));
     end
     apb_unlock();
+  endtask
+
+  // release of the first reset, core reset in mid traffic, then the whole stream again from its first cycle
+  task automatic core_reset_test();
+    release_core();
+    while (eig_taken < eig_count / 3 || best_taken < 1) @(clk_sampled);
+    @(negedge clk);
+    #(0.1);
+    rst_n = 1'b0;
+    core_reset_begin();
+    $display("rst_n low at cycle %0d with %0d cov words sent and %0d eig words taken", cycle, cov_accepted, eig_taken);
+
+    // an access during the reset ends with PSLVERR
+    #(4 * PCLK_NS);
+    apb_lock();
+    apb_transfer(1'b0, REG_STATUS, '0, 1'b0);
+    if (!apb_ended || !apb_error || !apb_rdata[0]) begin
+      error($sformatf("STATUS read in core reset: ended %b PSLVERR %b data %h", apb_ended, apb_error, apb_rdata));
+    end
+    apb_unlock();
+    #(RESET_NS);
+
+    // scoreboards start again with the stream
+    eig_taken = 0;
+    eig_last_taken = 0;
+    best_taken = 0;
+    next_best = 0;
+    group_taken_total = 0;
+    lowest_open_group = 0;
+    last_eig_group = -1;
+    for (int i = 0; i < 4 * MAX_GRP; i++) begin
+      line_taken[i] = 1'b0;
+      group_done[i] = 1'b0;
+    end
+    cov_accepted = 0;
+    release_core();
     wait_outputs();
   endtask
 
@@ -1342,14 +1370,16 @@ module gre_top_tb;
     -> setup_start;
     wait (case_loaded);
 
-    // resets at start
+    // resets at start (corereset releases rst_n itself, with traffic waiting)
     #(57.1);
     presetn = 1'b1;
     #(70.3);
-    rst_n = 1'b1;
-    repeat (8) @(clk_sampled);
+    if (test_name != "corereset") begin
+      rst_n = 1'b1;
+      repeat (8) @(clk_sampled);
+      check_reset_values();
+    end
     last_progress = cycle;
-    check_reset_values();
 
     case (test_name)
       "workload", "small", "rank1": ;

@@ -1,9 +1,9 @@
 Column chain
 ------------
 
-Each tile column is a chain of four tiles above one column port of the strip. Covariance packets travel north and are taken by the first tile that has a free slot. Result packets travel south, and each tile merges its own results with the packets coming down from the tiles above. The tile reset travels north beside the packets through one register per tile. Tile 0 is the tile next to the strip.
+Each tile column is a chain of four tiles above one column port of the strip. Covariance packets travel north and are taken by the first tile that has a free slot. Result packets travel south, and each tile merges its own results with the packets coming down from the tiles above. The tile reset travels north beside the packets through one reset stage per tile. Tile 0 is the tile next to the strip.
 
-Every hop is registered on data and on ready. Each tile output comes from a register, and each input reaches a register within a few gates of its pin, so a hop between two tiles is a short register-to-register path across the channel. The scan enable is the only signal that passes from an input pin to an output pin without a register.
+Every hop is registered on data and on ready. Each tile output comes from a register, and each input reaches a register within a few gates of its pin, so a hop between two tiles is a short register-to-register path across the channel. The scan enable and the assertion of the reset are the only signals that pass from an input pin to an output pin without a register.
 
 The periphery of the tile consists of these modules:
 
@@ -62,7 +62,7 @@ Chain ports
    * - ``rst_in_n``, ``rst_out_n``
      - in, out
      - south, north
-     - reset, active low, one register per tile
+     - reset, active low; ``rst_out_n`` falls with ``rst_in_n`` and rises one cycle after it
    * - ``scan_en_in``, ``scan_en_out``
      - in, out
      - south, north
@@ -194,7 +194,7 @@ Ready and the skid buffer
 
 ``res_*`` is a valid and ready interface. A beat is transferred in a cycle in which ``valid`` and ``ready`` are both high, and the sender holds ``valid``, ``last`` and ``data`` unchanged until then. Both ends drive their outputs from registers: the sender's output register advances when it is empty or when ``res_out_ready`` is high, and the receiver drives ``res_in_ready`` from a register.
 
-Because ``res_in_ready`` is a register, the receiver cannot withdraw it in the cycle in which its reader stalls, and one more beat can arrive then. The receiver is therefore the two-entry skid buffer ``tile_skid``, written from the pins. ``res_in_ready`` is high in the next cycle unless both entries will be full. When the merge takes a beat in every cycle, one entry is in use and the hop carries one beat per cycle. The strip's receiver at the bottom of each column follows the same rules, and its ready register is cleared by the reset that drives ``rst_in_n`` of tile 0. Tile 0 can still show a result beat in the first cycle of its own reset, which is the cycle after ``rst_in_n`` falls, and that ready register is already low then.
+Because ``res_in_ready`` is a register, the receiver cannot withdraw it in the cycle in which its reader stalls, and one more beat can arrive then. The receiver is therefore the two-entry skid buffer ``tile_skid``, written from the pins. ``res_in_ready`` is high in the next cycle unless both entries will be full. When the merge takes a beat in every cycle, one entry is in use and the hop carries one beat per cycle. The strip's receiver at the bottom of each column follows the same rules, and its ready register is cleared by the reset that drives ``rst_in_n`` of tile 0, at the same edge as the registers of tile 0 or one edge earlier when the core reset falls within the clear delay of the gate in tile 0.
 
 Merge
 ~~~~~
@@ -220,7 +220,7 @@ Latency
    * - ``done_valid`` to the first own beat on ``res_out`` (merge idle, ready high)
      - 7
    * - ``rst_in_n`` to ``rst_out_n``
-     - 1
+     - 0 falling, 1 rising
    * - ``pt_in`` to ``pt_out``
      - 1
    * - ``scan_en_in`` to ``scan_en_out``
@@ -231,21 +231,29 @@ A result packet from the top tile thus reaches the strip at least 7 + 2 x 3 = 13
 Reset
 ~~~~~
 
-``rst_in_n`` is registered once. That register is the tile's synchronous reset, active low, and it drives ``rst_out_n``. Tile k of a column therefore enters and leaves reset k + 1 cycles after ``rst_in_n`` of tile 0 falls and rises. The reset clears the valid and ready registers, the beat counters, the occupancy of the skid buffer and of the output packet buffer, the merge state, the ``eig_sort`` sequence and the core. Data registers have no reset, and ``last`` outputs are cleared with ``valid``.
+The reset stage of each tile is a one-flop ``rst_sync`` (``u_rst_stage``). It is cleared asynchronously when ``rst_in_n`` falls and set at the next rising edge of ``clk`` at which ``rst_in_n`` is high. Its output, gated with ``rst_in_n`` (``GATE_OUTPUT``), is the tile's internal reset ``rst_n``, a synchronous reset active low, and it drives ``rst_out_n``. The gate makes ``rst_n`` follow a low ``rst_in_n`` by its level, as the flop's clear does in silicon: a two-state simulation that starts every register at random clears a flop only on a falling edge, and a stage whose ``rst_in_n`` starts low would otherwise hold a random 1 until the first clock edge. Tile 0 takes ``rst_in_n`` from the strip's synchronized core reset, which falls with the ``rst_n`` pin and rises on ``clk``.
 
-Since the outputs are registers, the valid outputs and ``res_in_ready`` are low from the second cycle of a tile's reset until the first cycle after it. A tile accepts beats from the first cycle after its reset. A reset of one cycle is enough, because no part of a packet survives it. Northbound, a beat in flight moves one tile per cycle just ahead of the reset and ends either in a core that is already in reset or in a register that its tile's reset clears. Southbound, the receiver is reset first. A beat that it takes in the first cycle of its reset is dropped, and the sender, which counts the beat as sent, is reset in the next cycle. A reset loses every packet in the column, and the strip returns all credits with its own reset.
+A tile is therefore in reset at every rising edge at which ``rst_in_n`` is low, and at the edge after the one at which it rises. The reset clears the valid and ready registers, the beat counters, the occupancy of the skid buffer and of the output packet buffer, the merge state, the ``eig_sort`` sequence and the core. Data registers have no reset, and ``last`` outputs are cleared with ``valid``. Because the outputs are registers, the valid outputs and ``res_in_ready`` are low in every cycle that follows an edge at which the tile is in reset. A tile accepts beats from the first edge at which it is out of reset.
+
+The clear passes up the column from stage to stage without a clock, so every tile of a column enters reset at the first rising edge after the core reset falls, together with the strip. The release passes one stage per cycle, so tile k leaves reset k + 1 cycles after ``rst_in_n`` of tile 0 rises. Dispatch waits 8 cycles after the core reset (section Dispatch), which covers the four rows.
+
+A reset of one cycle is enough, because no part of a packet survives it. At the edge at which a column enters reset, every register that holds or counts a beat is cleared in all four tiles and in the strip's receiver at once. A beat that is on a hop at that edge is therefore dropped by its sender and its receiver together, and none is counted on one side only. When the core reset falls within the clear delay of the column before an edge, the upper tiles can enter reset one edge later than the lower ones. Northbound, a beat that an upper tile takes at that edge is cleared with it one edge later. Southbound, the receiver is the lower tile and is reset first. It drops a beat that it would take at that edge, and the sender, which counts the beat as sent, is reset at the next edge. In every case a reset loses every packet in the column, and the strip returns all credits with its own reset.
+
+After the release, a tile that is out of reset can meet the tile above while that one is still in reset. The tile above holds its valid outputs and ``res_in_ready`` low until its own release, so no beat moves on that hop before both ends are out of reset.
 
 Pass-through and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``pt_in`` is captured in one 130-bit register without reset and drives ``pt_out``, so the equalizer's bus keeps moving while the tile is in reset.
 
-``scan_en_in`` drives ``scan_en_out`` directly. In the RTL ``scan_up_out`` and ``scan_dn_out`` are driven low and ``scan_up_in`` and ``scan_dn_in`` are not read. The flow stitches the two chains after placement and connects these ports, and the sign-off configuration lists them as inserted ports. The reset stage register is an ordinary scan flop, because it is not a synchronizer.
+``scan_en_in`` drives ``scan_en_out`` directly. In the RTL ``scan_up_out`` and ``scan_dn_out`` are driven low and ``scan_up_in`` and ``scan_dn_in`` are not read. The flow stitches the two chains after placement and connects these ports, and the sign-off configuration lists them as inserted ports.
+
+The reset stage is a flop with asynchronous clear (``DFFASRHQNx1``) and not a scan flop, so the tile's scan chains leave it out and shifting does not disturb ``rst_out_n``. In scan mode the strip bypasses its core reset synchronizer (``scan_mode``), so the ``rst_n`` pin clears the stage of every tile directly, and the reset of the tiles stays controllable in test.
 
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench in ``tests/unit/tile_chain`` (``make -C tests/unit/tile_chain``) builds a column of four tiles of the periphery with a model of the core's ports, which holds each slot for a random time and derives the result from the packet bits. It checks every result packet against a prediction written from the packet formats, and at every tile the take-or-forward rule, the sender rule for ``ready``, round-robin order at the merge, valid and ready low in reset, the pass-through and the scan feed-through. Its runs are:
+The unit testbench in ``tests/unit/tile_chain`` (``make -C tests/unit/tile_chain``) builds a column of four tiles of the periphery with a model of the core's ports, which holds each slot for a random time and derives the result from the packet bits. It checks every result packet against a prediction written from the packet formats, and at every tile the take-or-forward rule, the sender rule for ``ready``, round-robin order at the merge, valid and ready low in reset, ``rst_out_n`` against ``rst_in_n``, the pass-through and the scan feed-through. Its runs are:
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +270,5 @@ The unit testbench in ``tests/unit/tile_chain`` (``make -C tests/unit/tile_chain
      - 300 packets, ready high in 70% of cycles
 
 Each run uses three seeds. A packet of four beats in ``tests/cases/tile_chain/short_packet.hex`` must make the run fail, and it does so at the framing assertion of tile 0.
+
+``make -C tests/unit/tile_chain reset-stage`` builds this bench, the tile testbench and the top testbench twice, on a copy of the RTL and on a copy in which ``tests/cases/tile_chain/plain_reset_stage.patch`` turns the reset stage back into a plain register. On each copy it runs the reset run of this bench and the runs of the tile and top testbenches that start from random register values (see the Verification document). Each must pass on the first copy and fail on the second.

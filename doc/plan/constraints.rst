@@ -32,13 +32,19 @@ modes. Timing is closed at the SS corner (0.63 V, 100 C) for setup and at FF for
 hold. Cell and net delays carry a derate of 0.95 early and 1.05 late. The SRAM
 has a typical view only, so its cell delays carry 0.90 and 1.10.
 
-Each tile builds its own clock tree from its ``clk`` pin. At the top the tree
-runs up the middle vertical channel on M7 and branches in the horizontal
-channels to the 12 tile ``clk`` pins, which sit on the south edge of each tile.
-The top balances the tile pins against the strip registers and SRAMs with the
-insertion delay from the tile views. The skew target across tiles and top is
-100 ps. The SRAM clock pins are clocked about 50 ps early, because their read
-paths have about 600 ps to spare and their inputs need 50 ps of hold.
+Each tile builds its own clock tree from its ``clk`` pin. At the top the tile
+tree runs up over the middle tile column on M7 and along the horizontal channels
+on M6 to the 12 tile ``clk`` pins, which sit on the south edge of each tile
+(section Clocks and reset). The top balances the tile pins against the strip
+registers with the insertion delay from the tile views. The skew target of
+100 ps covers the registers of the tiles and the strip. The SRAM clock pins are
+a scheduled offset outside it: they lead the register mean by 90 ps at SS, about
+54 ps at FF, because their inputs need 50 ps of hold.
+
+The reset stage of each tile has an asynchronous clear, so recovery and removal
+from ``rst_in_n`` to the stage are timed in both modes like setup and hold, and
+repaired with them. The tile's minimum input delay of -50 ps covers a release
+that arrives before the stage's own clock edge.
 
 Modes
 -----
@@ -86,9 +92,14 @@ tree may run up to 70 ps ahead of the receiving tile's tree, which gives
 receiving tile, and the top adds no hold buffers between tiles. The same
 minimum holds in ``shift``, because the scan chains cross the same channels.
 
-The only path from a tile input to a tile output without a register is
-``scan_en_in`` to ``scan_en_out``. In ``func`` it is constant. In ``shift`` it
+Two paths run from a tile input to a tile output without a register.
+``scan_en_in`` to ``scan_en_out`` is constant in ``func``, and in ``shift`` it
 takes one tile's wiring from the 10 ns budget, four times along a column.
+``rst_in_n`` to ``rst_out_n`` passes the reset stage's output gate. A falling
+``rst_in_n`` is the next tile's asynchronous clear, and a rising one cannot pass,
+because the stage is cleared until the edge after the rise, so the path is false
+in ``func`` (``set_false_path`` in ``gre_tile.func.sdc``; the tile bench checks
+that ``rst_out_n`` is ``rst_in_n`` of this and of the last cycle).
 
 Top port budgets
 ----------------

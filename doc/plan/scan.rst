@@ -1,10 +1,11 @@
 Scan
 ====
 
-Every register is an ``SDFH`` scan flop except the four flops of the two reset
-synchronizers (``rst_sync``), which keep their asynchronous clear. The flow
-swaps the flops in before placement with ``SE`` on the scan enable, and
-stitches the chains after placement in the ``scan`` stage of each level
+Every register is an ``SDFH`` scan flop except the flops of the reset
+synchronizers (``rst_sync``), which keep their asynchronous clear. These are the
+two flops of each of the strip's two synchronizers and the one-flop reset stage
+of every tile. The flow swaps the flops in before placement with ``SE`` on the
+scan enable, and stitches the chains after placement in the ``scan`` stage of each level
 (``flow/gre_tile/scan.tcl``, ``flow/gre_top/scan.tcl``). The stage reads
 ``place.odb`` and writes ``scan.odb``, ``scan.def`` and ``scan_chains.txt``,
 which gives each chain's name, length, first flop and last flop on one line.

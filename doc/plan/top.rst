@@ -129,7 +129,7 @@ Group accumulation
 
 A group entry holds the group index, batch number, users launched, results received, the sum and a closed flag. Dispatch opens an entry at a group's first launch and closes it at its last. ``group_accum`` reads the entry of each user rate in one cycle and adds in the next, and the group is complete when the entry is closed and its result count reaches its user count. Completed entries join a 32-deep queue, so group words leave in completion order. The running best of the batch is updated one cycle later: a higher sum replaces it, and an equal sum replaces it only from a lower group index.
 
-The output register of the ``grp`` port takes the best-group word of the oldest batch without one as soon as that batch's last user is launched and all its group words have entered the output register. Otherwise it takes the head of the completion queue. Best-group words therefore leave in batch order and after all group words of their batch. An entry is free again in the cycle after its group word was taken. The batch number is free again once both the best-group word and the ``eig_last`` word of the batch were taken.
+Each output stream passes a two-entry output stage (``skid_buffer``) next to its pins, so that ``grp_ready`` and ``eig_ready`` only steer the stage. A word counts as taken, in this section and for the counters, when the stage takes it from the unit. The stage holds at most two words, in order, and ``grp_valid`` and ``eig_valid`` are gated with the synchronized reset at the stage outputs. The output register of the ``grp`` unit takes the best-group word of the oldest batch without one as soon as that batch's last user is launched and all its group words have entered the output register. Otherwise it takes the head of the completion queue. Best-group words therefore leave in batch order and after all group words of their batch. An entry is free again in the cycle after its group word was taken. The batch number is free again once both the best-group word and the ``eig_last`` word of the batch were taken.
 
 Eigenmode egress
 ~~~~~~~~~~~~~~~~

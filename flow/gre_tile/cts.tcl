@@ -12,7 +12,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_dont_use $dont_use
 
 # with two corners loaded the tree builder finds no master for its dummy loads (CTS-0118)
+unset_dont_use $clock_buffers
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load
+set_dont_use $clock_buffers
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the tree's mean arrival
@@ -29,6 +31,9 @@ repair_timing -setup -setup_margin $setup_margin
 # which the short hops of the scan chains need
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+# repair judges a hold fix by its driver's setup slack, so it leaves the port paths whose input also feeds a
+# setup-critical cone (cov_in_valid, res_in_valid); a delay cell at the register's own input mends them
+mend_hold $hold_margin $mend_hold_cell $mend_setup_floor $mend_rounds
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -17,9 +17,15 @@ report_stage global_route_before_repair
 
 # repair on the global-route parasitics: slew of long placement nets, then setup and hold
 repair_design
+unset_dont_use $slvt_cells
+set_dont_use [lsearch -all -inline -not -exact $dont_use $slvt_cells]
 repair_timing -setup -setup_margin $route_setup_margin
+set_dont_use $slvt_cells
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
+# repair judges a hold fix by its driver's setup slack, so it leaves the port paths whose input also feeds a
+# setup-critical cone (cov_in_valid, res_in_valid); a delay cell at the register's own input mends them
+mend_hold $route_hold_margin $mend_hold_cell $mend_setup_floor $mend_rounds
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

@@ -5,8 +5,10 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/gre_tile"}]
 set threads 8
 
 # libraries and constraints
-set vts {L}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# slvt cells are loaded but held back until the setup repair at global route and in the eco
+set vts {L SL}
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL}
 set extra_libs {}
 set sdc constraints/gre_tile.func.sdc
 set scan_enable scan_en_in
@@ -35,12 +37,17 @@ set density 0.70
 
 # clock tree and repair
 set corners {SS FF}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root BUFx12_ASAP7_75t_L
+# slvt clock buffers: a shorter insertion delay leaves less of the tree to the derates, here and at the top
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root BUFx12_ASAP7_75t_SL
 # margins for what routing takes from the estimates: 65 ps of setup and 17 ps of hold in the first routed tile
 set setup_margin 50
 set hold_margin 25
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# delay cells at a register's input where repair leaves a hold miss, if the register has this much setup slack
+set mend_hold_cell HB1xp67_ASAP7_75t_L
+set mend_setup_floor 40
+set mend_rounds 4
 
 # routing
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
@@ -55,4 +62,7 @@ set route_hold_margin 25
 # repair on the routed tile
 set eco_setup_margin 5
 set eco_hold_margin 8
-set finish_from route
+# cells within this reach of a changed cell are routed again; the router stops after the given iterations
+set eco_clear_radius 3.0
+set eco_route_iterations 30
+set finish_from eco

@@ -5,6 +5,7 @@ set_thread_count $threads
 # one corner a session, because with several loaded every view gets the slow clock-to-output
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "finish"}]
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views"}]
 suppress_message STA 1212
 load_stage $build/$stage.odb $vts $corner
 
@@ -25,8 +26,8 @@ if {[file exists $build/$stage.spef]} {
 }
 
 set role [dict get {SS slow TT typical FF fast} $corner]
-file mkdir $build/views
-write_timing_model -library_name gre_tile_$role $build/views/gre_tile_$role.lib
+file mkdir $views
+write_timing_model -library_name gre_tile_$role $views/gre_tile_$role.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/gre_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/gre_tile.lef
 }

@@ -5,7 +5,7 @@ suppress_message STA 1212
 load_stage $build/scan.odb $vts $corners $extra_libs
 read_constraints $sdc
 source $platform/setRC.tcl
-# clock nets are estimated as routed on m5 rather than at the platform's average
+# clock nets are estimated as routed on m5 rather than at the platform's average while the tree builder runs
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_dont_use $dont_use
@@ -48,47 +48,141 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-# tile tree, built by hand because the tree builder leaves its long wires unbuffered: a spine up the vertical
-# channel west of the middle column, and in each horizontal channel a row driver that feeds a leaf buffer under
-# each clock pin; repeaters keep every wire under max_clock_span, since global routing may put these nets on m3
-proc clock_run {net from to prefix} {
-  global tile_clock_buffer max_clock_span
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $max_clock_span)))}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set fraction [expr {double($step) / $steps}]
-    set net [clock_buffer ${prefix}_$step $tile_clock_buffer [expr {$x0 + $fraction * ($x1 - $x0)}] \
-      [expr {$y0 + $fraction * ($y1 - $y0)}] $net]
-  }
+# tile tree: a spine of wide m7 over the middle tile column with a buffer in each horizontal channel; each
+# spine buffer feeds the next one and its row's driver, whose wide m6 wire in the channel reaches the row's
+# clock pins. rows nearer the strip get delay buffers ahead of their driver until every row's pins are reached
+# at the same time. these nets keep the clock_trunk rule and the clock layers, m6 and m7
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# from here clock nets are estimated as the trunk's wide m7; the register tree's leaves are too short to mind
+set_wire_rc -clock -resistance $trunk_wire_r -capacitance $trunk_wire_c
+set trunk_nets {}
+proc trunk_buffer {name master x y input} {
+  global trunk_nets
+  set net [clock_buffer $name $master $x $y $input]
+  lappend trunk_nets [$net getName]
   return $net
 }
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set point [list [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] [expr {[um [$port_box yMax]] + 2.0}]]
-set spine [clock_buffer tile_clock_root $tile_clock_buffer {*}$point $clock_net]
+set feed [trunk_buffer tile_clock_root $trunk_buffer {*}$point $clock_net]
 set rows {}
 foreach iterm $tile_pins {
   lassign [$iterm getAvgXY] -> x y
   dict lappend rows [um $y] [list [um $x] $iterm]
 }
-set middle [lindex [lsort -real -index 0 [lindex [dict values $rows] 0]] 1 1]
-set spine_x [expr {[um [[[$middle getInst] getBBox] xMin]] - $channel / 2}]
+set row_ys [lsort -real [dict keys $rows]]
+set first_row [lsort -real -index 0 [dict get $rows [lindex $row_ys 0]]]
+set spine_x [lindex $first_row [expr {[llength $first_row] / 2}] 0]
+set drivers {}
 set index 0
-foreach pin_y [lsort -real [dict keys $rows]] {
-  set buffer_y [expr {$pin_y - $leaf_offset}]
-  set spine [clock_run $spine $point [list $spine_x $buffer_y] tile_spine_$index]
-  set point [list $spine_x $buffer_y]
-  set row [clock_buffer tile_row_$index $tile_clock_buffer [expr {$spine_x + 1.0}] $buffer_y $spine]
-  foreach item [lsort -real -index 0 [dict get $rows $pin_y]] {
-    lassign $item x iterm
-    set name [string map {\\ {} [ {} ] {} . _} [[$iterm getInst] getName]]
-    $iterm connect [clock_run $row [list $spine_x $buffer_y] [list $x $buffer_y] tile_leaf_$name]
+foreach pin_y $row_ys {
+  set y [expr {$pin_y - $leaf_offset}]
+  set feed [trunk_buffer tile_spine_$index $trunk_buffer $spine_x $y $feed]
+  set row_net [trunk_buffer tile_row_$index $trunk_buffer [expr {$spine_x + 1.0}] $y $feed]
+  foreach item [dict get $rows $pin_y] {
+    [lindex $item 1] connect $row_net
   }
+  lappend drivers [$block findInst tile_row_$index]
   incr index
 }
 detailed_placement -max_displacement $max_displacement
-estimate_parasitics -placement
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# mean arrival of each row's clock pins at SS
+proc row_arrivals {} {
+  global rows row_ys
+  set arrivals {}
+  foreach pin_y $row_ys {
+    set values [lmap item [dict get $rows $pin_y] {get_property [sta_pin [lindex $item 1]] arrival_max_rise}]
+    lappend arrivals [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $arrivals
+}
+
+# delay buffers in front of each lower row's driver bring its pins to the top row's arrival, which has none;
+# each round sets a row's count from its lag and the measured delay of a buffer, adding or taking away
+set row_pads 0
+set pad_delay $tile_pad_guess
+proc row_pad_chain {driver} {
+  set chain {}
+  set input [$driver findITerm A]
+  while {1} {
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match tile_pad_* [[$source getInst] getName]]} break
+    lappend chain [$source getInst]
+    set input [[$source getInst] findITerm A]
+  }
+  return $chain
+}
+for {set round 1} {$round <= $tile_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [row_arrivals]
+  set target [lindex $arrivals end]
+  puts [format "tile pads round %d: rows at %s ps, %.1f ps a delay buffer" $round \
+    [join [lmap value $arrivals {format %.1f $value}] " "] $pad_delay]
+  set changed 0
+  foreach driver [lrange $drivers 0 end-1] arrival [lrange $arrivals 0 end-1] {
+    set chain [row_pad_chain $driver]
+    set count [expr {max(0, [llength $chain] + int(round(($target - $arrival) / $pad_delay)))}]
+    while {[llength $chain] > $count} {
+      set pad [lindex $chain end]
+      set feed [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $pad} {
+          $iterm disconnect
+          $iterm connect $feed
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      set chain [lrange $chain 0 end-1]
+      incr changed
+    }
+    while {[llength $chain] < $count} {
+      set input [$driver findITerm A]
+      set net [$input getNet]
+      lassign [$driver getLocation] x y
+      set output [trunk_buffer tile_pad_[incr row_pads] $tile_pad_buffer [expr {[um $x] - 1.0}] [um $y] $net]
+      $input disconnect
+      $input connect $output
+      set chain [linsert $chain 0 [$block findInst tile_pad_$row_pads]]
+      incr changed
+    }
+  }
+  if {!$changed} break
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  set delays {}
+  foreach driver $drivers {
+    foreach pad [row_pad_chain $driver] {
+      set name [$pad getName]
+      lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+  }
+  if {[llength $delays]} {
+    set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+}
+set arrivals [row_arrivals]
+set pin_values {}
+foreach pin_y $row_ys {
+  foreach item [dict get $rows $pin_y] {
+    lappend pin_values [get_property [sta_pin [lindex $item 1]] arrival_max_rise]
+  }
+}
+puts [format "tile clock pins: %.1f to %.1f ps at SS, %d delay buffers of %.1f ps" [tcl::mathfunc::min {*}$pin_values] \
+  [tcl::mathfunc::max {*}$pin_values] [llength [concat {*}[lmap driver $drivers {row_pad_chain $driver}]]] $pad_delay]
+
+foreach name $trunk_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    assign_ndr -ndr clock_trunk -net $name
+  }
+}
 
 # the tiles' registers follow their clock pins by the insertion delay of their view
 proc view_insertion {lib} {
@@ -107,10 +201,6 @@ proc view_insertion {lib} {
 }
 set tile_insertion [view_insertion [corner_libs $tile_build/views/gre_tile_ROLE.lib SS]]
 puts [format "tile insertion delay %.1f ps at SS" $tile_insertion]
-
-proc sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
 
 # register arrival of each sink at SS: registers at their clock pin, tiles at the pin plus the insertion delay
 proc sink_arrivals {} {
@@ -266,7 +356,7 @@ for {set round 0} {$round < $sram_rounds} {incr round} {
     set name sram_clock_[string map {\\ {} [ {} ] {} . _} [$inst getName]]
     set buffer [$block findInst $name]
     if {$buffer eq "NULL"} {
-      $iterm connect [clock_buffer $name $tile_clock_buffer [um $sram_x] [um $sram_y] $best]
+      $iterm connect [clock_buffer $name $sram_clock_buffer [um $sram_x] [um $sram_y] $best]
     } else {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $best

@@ -79,31 +79,44 @@ foreach slot $slots {
   place_macro -macro_name $inner -location [list $inner_x $sram_base] -orientation $inner_orient -exact
 }
 
+# no rows below an sram and its halo, whose rails the macro cuts off from the straps above
+set sram_clearances {}
+set cleared 0.0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram_master} continue
+  set box [$inst getBBox]
+  set clearance [list [expr {[um [$box xMin]] - $macro_halo}] $core_inset [expr {[um [$box xMax]] + $macro_halo}] \
+    [expr {[um [$box yMin]] + $macro_halo}]]
+  lappend sram_clearances $clearance
+  lassign $clearance x0 y0 x1 y1
+  set cleared [expr {$cleared + ($x1 - $x0) * ($y1 - $y0)}]
+}
+
 # strip: the sram pairs and a middle column keep the full height, the rest between them is fenced off
 set west_end [expr {$west_inner + $sram_width + $macro_halo}]
 set east_start [expr {$east_inner - $macro_halo}]
 set strip_height [expr {$strip_top - $core_inset}]
-set top_area [expr {[cell_area] + 4 * $sram_width * $sram_height}]
+set top_area [expr {$strip_growth * [cell_area] + 4 * $sram_width * $sram_height}]
 set usable [expr {$top_area / $utilization}]
 set sandwiches [expr {($west_end + $die_width - $east_start) * $strip_height}]
-set column [snap_up [expr {max($min_column, ($usable - $sandwiches) / $strip_height)}] 0.432]
+set column [snap_up [expr {max($min_column, ($usable - $sandwiches + $cleared) / $strip_height)}] 0.432]
 set column_x0 [snap_down [expr {($die_width - $column) / 2}] 0.432]
 set column_x1 [expr {$column_x0 + $column}]
 set fence_top [expr {$core_inset + [snap_down $strip_height 0.27]}]
 set fences {}
 if {$column_x0 > $west_end && $column_x1 < $east_start} {
   lappend fences [list $west_end $core_inset $column_x0 $fence_top] [list $column_x1 $core_inset $east_start $fence_top]
-  set usable [expr {$sandwiches + $column * $strip_height}]
+  set usable [expr {$sandwiches + $column * $strip_height - $cleared}]
 } else {
   set column_x0 $west_end
   set column_x1 $east_start
-  set usable [expr {$die_width * $strip_height}]
+  set usable [expr {$die_width * $strip_height - $cleared}]
 }
 puts [format "strip: %.1f um2 of cells and srams on %.1f um2, %.1f%% utilization, middle column %.3f um wide" \
   $top_area $usable [expr {100 * $top_area / $usable}] $column]
 
 # rows under a fence go too, or the taps placed there would sit inside the blockage
-foreach fence $fences {
+foreach fence [concat $fences $sram_clearances] {
   create_blockage -region $fence
   lassign [lmap value $fence {dbu $value}] fence_x0 fence_y0 fence_x1 fence_y1
   foreach row [$block getRows] {

@@ -19,24 +19,24 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair
 puts [format "global_route_before_repair: worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# repair on the global-route parasitics, so that detailed routing starts with timing nearly met
+# repair on the global-route parasitics: slew and capacitance of long nets only. The global router takes the
+# tile tree through the channels on m4 and m5, about 100 ps a spine stage slower than the m7 trunk that its
+# guides are redrawn to below, so timing repair waits for the extracted layout in the eco stage
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/route_repair.congestion.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage global_route
+puts "global_route: [trunk_guides clock_trunk M6 M7 $trunk_min_span 1] tile-tree nets guided on m6 and m7"
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/global_route.hold.rpt
 puts [format "global_route: worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 write_db $build/global_route.odb
 
-detailed_route -output_drc $build/route.drc.rpt -verbose 1
+# a report after every iteration shows where the first passes leave their violations
+detailed_route -output_drc $build/route.drc.rpt -drc_report_iter_step 1 -verbose 1
 filler_placement $fill_cells
 global_connect
 write_db $build/route.odb

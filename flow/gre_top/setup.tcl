@@ -6,8 +6,10 @@ set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "bu
 set threads 8
 
 # libraries and constraints
-set vts {L}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# slvt cells are loaded for the tile clock tree and held back elsewhere until the setup repair at global route
+set vts {L SL}
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL}
 set extra_lefs [list $sram_lef $tile_build/views/gre_tile.lef]
 set extra_libs [list $sram_lib $tile_build/views/gre_tile_ROLE.lib]
 set sdc constraints/gre_top.func.sdc
@@ -19,6 +21,9 @@ set blackboxes {gre_tile}
 
 # floorplan
 set utilization 0.52
+# routed strip cells over synthesized cells (0.85 in the second routed top), so that the routed strip lands on
+# the target; synthesis buffers that placement removes outweigh the clock tree and repair
+set strip_growth 0.85
 set core_inset 0.27
 set channel 8.64
 set strip_channel 10.0
@@ -59,16 +64,23 @@ set repair_tns 20
 set corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
-set tile_clock_buffer BUFx12_ASAP7_75t_L
-# leaf buffers sit this far below a tile's clock pin, and no tile-tree wire in a channel is longer than the span
+# tile tree: slvt drivers on wide m6 and m7, sized in the plan's clocking section; its buffers sit this far
+# below the clock pins
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_wire_r 0.0063
+set trunk_wire_c 0.17
 set leaf_offset 2.0
-set max_clock_span 60
+set tile_pad_buffer BUFx4_ASAP7_75t_L
+set tile_pad_guess 20
+set tile_pad_rounds 4
+set sram_clock_buffer BUFx12_ASAP7_75t_L
 set pad_buffer BUFx8_ASAP7_75t_L
 set pad_step 20
 set pad_tolerance 10
 set pad_rounds 4
 set skew_allowance 30
-set sram_lead 50
+# sram clock lead at ss, so that about 55 ps remain at ff (plan, clocking)
+set sram_lead 90
 set sram_wire_delay 0.3
 set sram_rounds 3
 set strip_scan_inputs {scan_in[6] scan_in[7] scan_in[8]}
@@ -82,6 +94,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4
+# tile-tree nets longer than this keep the clock_trunk rule and are guided on m6 and m7 only
+set trunk_min_span 20
 set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_margin 20
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
@@ -90,4 +104,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 # repair on the routed top
 set eco_setup_margin 5
 set eco_hold_margin 5
-set finish_from route
+# cells within this reach of a changed cell are routed again; the router stops after the given iterations
+set eco_clear_radius 3.0
+set eco_route_iterations 30
+set finish_from eco

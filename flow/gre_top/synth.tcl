@@ -28,7 +28,20 @@ foreach module $blackboxes {
   }
 }
 
-synth -top $design -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# register arrays become one register a word here, so that their flops keep the names of the rtl's words
+yosys proc
+yosys memory_collect
+yosys memory_map
+
+# registers that load the same value on the same enable would be merged into one and lose their rtl names
+foreach register {u_dispatch.user_batch u_dispatch.end_batch u_eig_egress.slot_free u_eig_egress.user_taken} {
+  setattr -set keep 1 w:$register %ci1 c:* %i
+}
+
+# -nordff keeps the registers in front of the constant tables: merged into a rom's read port, the segment
+# register of the rate table would come out as a register of the table's output (segment_base); -nofsm keeps
+# the state encodings of the rtl, which the register match compares
+synth -top $design -flatten -noabc -booth -nordff -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 yosys rename -wire
 opt -purge
 

@@ -37,14 +37,22 @@ module tile_chain (
   logic [63:0] upstream_data;
   logic        upstream_pop;
 
-  // reset stage, one register per tile up the column
-  always_ff @(posedge clk) begin
-    rst_n <= rst_in_n;
-  end
+  // reset stage, one per tile up the column
+  // it clears with the incoming reset, so that a tile is held from the moment rst_n falls, and is released
+  // on the clock; the release it receives is already synchronous, so one flop is enough
+  rst_sync #(
+    .STAGES      (1),
+    .GATE_OUTPUT (1'b1)
+  ) u_rst_stage (
+    .clk       (clk),
+    .rst_in_n  (rst_in_n),
+    .scan_mode (1'b0),
+    .rst_out_n (rst_n)
+  );
 
   assign rst_out_n = rst_n;
 
-  // scan enable is the one combinational feed-through; chains are stitched by the flow
+  // scan enable and the reset assertion are the only combinational feed-throughs; chains are stitched by the flow
   assign scan_en_out = scan_en_in;
   assign scan_up_out = 2'b00;
   assign scan_dn_out = 2'b00;

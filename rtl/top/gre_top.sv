@@ -63,11 +63,20 @@ module gre_top #(
   logic ingress_ready;
   logic egress_valid;
   logic result_valid_out;
+  logic eig_stage_valid;
+  logic grp_stage_valid;
+
+  // between the result units and their output stages
+  logic         result_ready;
+  logic [63:0]  result_data;
+  logic         egress_ready;
+  logic         egress_last;
+  logic [127:0] egress_data;
   logic apb_ready;
 
   assign cov_ready = ingress_ready && core_rst_n;
-  assign eig_valid = egress_valid && core_rst_n;
-  assign grp_valid = result_valid_out && core_rst_n;
+  assign eig_valid = eig_stage_valid && core_rst_n;
+  assign grp_valid = grp_stage_valid && core_rst_n;
   assign apb_pready = apb_ready && apb_rst_n;
 
   // covariance buffers
@@ -292,9 +301,24 @@ module gre_top #(
     .rate_entry     (rate_entry),
     .user_rate      (user_rate),
     .grp_valid      (result_valid_out),
-    .grp_ready      (grp_ready),
-    .grp_data       (grp_data),
+    .grp_ready      (result_ready),
+    .grp_data       (result_data),
     .best_taken     (best_taken)
+  );
+
+  // output stages: grp_ready and eig_ready only steer these registers, since fanned out into the group table
+  // and the egress state they missed their port budgets at the first clock tree of the new distribution
+  skid_buffer #(
+    .WIDTH(64)
+  ) u_grp_stage (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .in_valid (result_valid_out),
+    .in_ready (result_ready),
+    .in_data  (result_data),
+    .out_valid(grp_stage_valid),
+    .out_ready(grp_ready),
+    .out_data (grp_data)
   );
 
   eig_egress u_eig_egress (
@@ -314,12 +338,25 @@ module gre_top #(
     .ram_data0    (eig_read_data[0]),
     .ram_data1    (eig_read_data[1]),
     .eig_valid    (egress_valid),
-    .eig_ready    (eig_ready),
-    .eig_last     (eig_last),
-    .eig_data     (eig_data),
+    .eig_ready    (egress_ready),
+    .eig_last     (egress_last),
+    .eig_data     (egress_data),
     .slot_free    (slot_free),
     .user_taken   (user_taken),
     .eig_taken    (eig_taken)
+  );
+
+  skid_buffer #(
+    .WIDTH(129)
+  ) u_eig_stage (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .in_valid (egress_valid),
+    .in_ready (egress_ready),
+    .in_data  ({egress_last, egress_data}),
+    .out_valid(eig_stage_valid),
+    .out_ready(eig_ready),
+    .out_data ({eig_last, eig_data})
   );
 
   // registers

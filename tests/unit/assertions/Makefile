@@ -28,7 +28,7 @@ core.inputs := $(OUT)/cases/tile_core.exp.hex
 
 chain.top := tile_chain_tb
 chain.bench := $(addprefix tests/unit/tile_chain/,chain_reference_pkg.sv core_port_model.sv column_tile.sv tile_chain_tb.sv)
-chain.rtl := $(addprefix rtl/tile/,tile_passthrough.sv tile_north.sv tile_skid.sv tile_south.sv tile_chain.sv eig_sort.sv)
+chain.rtl := rtl/common/rst_sync.sv $(addprefix rtl/tile/,tile_passthrough.sv tile_north.sv tile_skid.sv tile_south.sv tile_chain.sv eig_sort.sv)
 chain.pass := ^BENCH PASS
 
 tile.top := gre_tile_tb

@@ -434,9 +434,15 @@ module tile_chain_tb;
         tile_errors[k]++;
       end
 
-      // outputs while in reset
-      if (cycle > 2 && !rst_twice_before && (cov_valid[k+1] || res_valid[k] || res_ready[k+1])) begin
+      // the tile is in reset at an edge when rst_in_n is low at that edge or at the edge before
+      if (cycle > 2 && !(rst_before && rst_twice_before) && (cov_valid[k+1] || res_valid[k] || res_ready[k+1])) begin
         $error("tile %0d: valid or ready high in reset", k);
+        tile_errors[k]++;
+      end
+
+      // rst_out_n falls with rst_in_n and rises one cycle after it
+      if (cycle > 2 && rst_chain[k+1] != (rst_chain[k] && rst_before)) begin
+        $error("tile %0d: rst_out_n %b with rst_in_n %b now and %b one cycle before", k, rst_chain[k+1], rst_chain[k], rst_before);
         tile_errors[k]++;
       end
 
@@ -447,7 +453,7 @@ module tile_chain_tb;
       end
 
       // a stalled result beat is held
-      if (rst_twice_before && stalled && (!res_valid[k] || res_last[k] != held_last || res_data[k] != held_data)) begin
+      if (rst_before && rst_twice_before && stalled && (!res_valid[k] || res_last[k] != held_last || res_data[k] != held_data)) begin
         $error("tile %0d: res_out changed while stalled", k);
         tile_errors[k]++;
       end
