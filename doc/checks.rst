@@ -23,28 +23,28 @@ Logic cells are the standard cells other than fill, decap, taps and end caps
 shares are given for the tile, for the top's own cells, and for the whole
 block, which counts the tile once for every copy placed in the top.
 
-=================  ====================================================  ==================
+=================  ====================================================  ===================
 check              measure                                               target
-=================  ====================================================  ==================
+=================  ====================================================  ===================
 hold buffers       area of the cells named ``hold<N>`` over the area     under 8%
                    of the logic cells
 SLVT cells         logic cells whose master ends in ``_SL`` over all     at most 28%
                    logic cells, by count
-tile utilization   standard cells with taps, no fill or decap, over      58%
+tile utilization   standard cells with taps, no fill or decap, over      58%, within 1 point
                    the row area
-strip utilization  standard cells below the strip top and the SRAMs,     52%
+strip utilization  standard cells below the strip top and the SRAMs,     52%, within 1 point
                    over the strip less its fences
 channels           gaps between neighbouring tiles, and from the south   at most 10 um
                    tile row down to the strip top
-=================  ====================================================  ==================
+=================  ====================================================  ===================
 
 Hold buffers are recognized by the names that ``repair_timing -hold`` gives
 them, so a flow step that renames instances must keep that prefix.
 
-A utilization above its target fails. One more than 6 points below it fails
-too, because the floorplan sizes both outlines for the target and allows that
-much for the cells still to come, as described in the floorplan document
-(Floorplan, sections Tile and Strip utilization).
+These are routed layouts, so a utilization more than one point above or below
+its target fails. A placed layout is held to a lower window, because the clock
+tree and the repairs are still to come. That window is derived in the
+floorplan document (Floorplan, section Checks).
 
 The strip top is taken from the layout as the top edge of the hard placement
 blockages that fence off the strip between its regions. A top without them
@@ -91,13 +91,17 @@ Bad inputs
 
 ``make check-own-cases`` runs every check on an input in ``tests/cases`` that
 it must reject, and fails when a check passes one or fails for another reason.
+The layout cases alone are ``make share-cases``, which CI runs at every
+landing.
 
 ================================================  ===================  ===================================
 input                                             check                expected failure
 ================================================  ===================  ===================================
 ``shares_hold_heavy.def``                         hold buffers         9.09% of the tile's cell area
 ``shares_slvt_heavy.def``                         SLVT cells           37.50% of the tile's cells
-``shares_tile_dense.def``                         tile utilization     75.00%, above the target
+``shares_tile_dense.def``                         tile utilization     75.00%, above the window
+``shares_tile_sparse.def``                        tile utilization     56.25%, below the window
+``shares_top_sparse_strip.def``                   strip utilization    50.00%, below the window
 ``shares_top_wide_channel.def``                   channels             12.96 um between two tile columns
 ``no_such_tile.def`` (absent)                     hold buffers         cannot run, no DEF
 ``fourstate/pslverr_unreset.patch``               four-state           ``apb_pslverr`` without reset

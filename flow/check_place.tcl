@@ -1,5 +1,9 @@
 source flow/$::env(LEVEL)/setup.tcl
 source flow/common.tcl
+# ci shares the machine, so make gives the thread count
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
 set_thread_count $threads
 
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/place.odb"}]
@@ -95,8 +99,11 @@ foreach inst [$block getInsts] {
 if {$floating} {
   lappend failures "$floating supply pins are not on a supply net of their kind"
 }
+# cells sit on the rails only once they are legalized, so before that the grid is checked without them
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set grid_options [expr {$stage in {pdn global_place} ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     lappend failures "$net: $message"
   }
 }

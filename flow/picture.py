@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF as a small PNG: cells grey, taps light, tiles blue, srams orange, blockages red."""
+"""Draw a placed DEF as a small PNG: cells grey, taps light, tiles blue, srams orange, blockages red, and
+optionally the nets of the tile clock tree in green."""
 
 import argparse
 import os
@@ -19,6 +20,7 @@ TILE = (70, 110, 200)
 SRAM = (230, 140, 40)
 BLOCKAGE = (230, 70, 70)
 OUTLINE = (0, 0, 0)
+TRUNK = (20, 160, 60)
 
 
 def write_png(path, pixels):
@@ -42,6 +44,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--clock", action="store_true", help="draw the nets named tile_*_clk")
     args = parser.parse_args()
 
     masters = read_lefs(KIT_LEFS + args.lef)
@@ -84,7 +87,45 @@ def main():
             fill(box, TAP if master.startswith("TAPCELL") else CELL)
     for box, colour in macros:
         frame(box, colour)
+    if args.clock:
+        centres = {}
+        for name, (master, x, y, orient) in design["components"].items():
+            if x is not None and master in masters:
+                width, size_y, kind = masters[master]
+                centres[name] = (x + width / 2, y if kind == "BLOCK" else y + size_y / 2)
+        for driver, loads in trunk_nets(args.def_file).items():
+            if driver not in centres:
+                continue
+            start = centres[driver]
+            for load in loads:
+                if load in centres:
+                    line(pixels, corners, start, centres[load])
     write_png(args.png, pixels)
+
+
+def trunk_nets(path):
+    """Driver and load components of the tile tree's nets (tile_*_clk, and the delay buffers in front of a tile),
+    the driver being the net's name without _clk."""
+    nets = {}
+    text = open(path).read()
+    start = text.find("\nNETS ")
+    for statement in text[start:text.find("END NETS", start)].split(";"):
+        words = statement.replace("\\", "").split()
+        if len(words) < 2 or words[0] != "-" or not words[1].endswith("_clk"):
+            continue
+        driver = words[1][:-len("_clk")]
+        loads = [words[index + 1] for index, word in enumerate(words[:-1]) if word == "(" and words[index + 1] != driver]
+        loads = [load for load in loads if load != "PIN"]
+        if driver.startswith("tile_") or (driver.startswith("clock_pad_") and any("u_tile" in load for load in loads)):
+            nets[driver] = loads
+    return nets
+
+
+def line(pixels, corners, start, end):
+    """An L from start to end, across first and then up, three pixels wide."""
+    for a, b in ((start, (end[0], start[1])), ((end[0], start[1]), end)):
+        left, right, top, bottom = corners((min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])))
+        pixels[max(0, top - 1):bottom + 1, max(0, left - 1):right + 1] = TRUNK
 
 
 if __name__ == "__main__":

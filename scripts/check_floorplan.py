@@ -21,19 +21,20 @@ KIT_LEFS = [os.path.join(KIT, "lef", name) for name in (
 PIN_EDGE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
 SRAM_ORIENTS = {"N", "S", "FN", "FS"}
 
-# utilization may fall below the target by the growth still to come before routing
+# the routed design must land within a point of the target; a placed one still grows before routing, by
+# between the smaller and the larger figure of "growth", so its window is the routed one divided by them
 TILE = {
     "utilization": 58.0,
-    "below": 6.0,
-    "above": 2.0,
+    "routed": 1.0,
+    "growth": (1.085, 1.10),
     "size_x": 4.32,
     "size_y": 8.64,
     "max_layer": "M6",
 }
 TOP = {
     "utilization": 52.0,
-    "below": 6.0,
-    "above": 2.0,
+    "routed": 1.0,
+    "growth": (1.033, 1.033),
     "pitch_x": 0.432,
     "pitch_y": 8.64,
     "channel": (8.0, 10.0),
@@ -164,10 +165,12 @@ def area_of(design, masters, failures, below=None):
 
 
 def check_utilization(label, utilization, rules, failures):
-    low = rules["utilization"] - rules["below"]
-    high = rules["utilization"] + rules["above"]
+    low = (rules["utilization"] - rules["routed"]) / max(rules["growth"])
+    high = (rules["utilization"] + rules["routed"]) / min(rules["growth"])
+    print("%s window for placement %.1f%% to %.1f%%, for %.0f%% +- %.0f after routing" % (
+        label, low, high, rules["utilization"], rules["routed"]))
     if not low <= utilization <= high:
-        failures.append("%s %.1f%% is outside %.0f%% to %.0f%%" % (label, utilization, low, high))
+        failures.append("%s %.1f%% is outside %.1f%% to %.1f%%" % (label, utilization, low, high))
 
 
 def check_scan(design, failures):
@@ -187,9 +190,12 @@ def check_tile(design, masters, args, failures):
         failures.append("tile holds macro %s" % block[0])
     core = sum(row[2] * 0.27 for row in design["rows"])
     utilization = 100 * cells / core if core else 0.0
-    print("tile %.3f x %.3f um, cells %.1f um2, core %.1f um2, utilization %.1f%%" % (
-        width, height, cells, core, utilization))
-    check_utilization("utilization", utilization, TILE, failures)
+    print("tile %.3f x %.3f um, cells %.1f um2, core %.1f um2" % (width, height, cells, core))
+    if args.floorplan:
+        print("utilization is not judged on a floorplan")
+    else:
+        print("utilization %.1f%%" % utilization)
+        check_utilization("utilization", utilization, TILE, failures)
     edges = pin_order(args.order)
     layers = {"west": "M6", "east": "M6", "south": "M5", "north": "M5"}
     for name, pin in design["pins"].items():
@@ -289,9 +295,13 @@ def check_top(design, masters, args, failures):
     cells, _ = area_of(design, masters, [], below=strip_top)
     usable = strip - fenced
     utilization = 100 * (cells + sram_area) / usable if usable > 0 else 0.0
-    print("die %.3f x %.3f um, %d tiles, strip %.1f um2 usable, utilization %.1f%%" % (
-        x1 - x0, y1 - y0, len(tiles), usable, utilization))
-    check_utilization("strip utilization", utilization, TOP, failures)
+    print("die %.3f x %.3f um, %d tiles, strip %.1f um2 usable" % (x1 - x0, y1 - y0, len(tiles), usable))
+    # the placer decides how much of the top's logic ends up in the strip, so a floorplan is not judged
+    if args.floorplan:
+        print("strip utilization is not judged on a floorplan")
+    else:
+        print("strip utilization %.1f%%" % utilization)
+        check_utilization("strip utilization", utilization, TOP, failures)
 
     # pin sides
     last_group = -1
@@ -333,6 +343,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="extra LEF with macro sizes")
     parser.add_argument("--order", default="flow/gre_tile/pin_order.csv")
     parser.add_argument("--setup", help="flow settings, default flow/LEVEL/setup.tcl")
+    parser.add_argument("--floorplan", action="store_true", help="the DEF is a floorplan, with its cells not placed")
     args = parser.parse_args()
 
     lefs = KIT_LEFS + args.lef

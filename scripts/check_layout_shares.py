@@ -25,8 +25,7 @@ HOLD_LIMIT = 8.0
 SLVT_LIMIT = 28.0
 TILE_UTILIZATION = 58.0
 TOP_UTILIZATION = 52.0
-# below the target by more than the growth allowance of the floorplan, the outline is too large
-UTILIZATION_BELOW = 6.0
+UTILIZATION_MARGIN = 1.0
 CHANNEL_LIMIT = 10.0
 
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -260,12 +259,15 @@ def check_vt(layouts):
     return failures
 
 
+def window(target):
+    return "%.0f%% +- %.0f" % (target, UTILIZATION_MARGIN)
+
+
 def utilization_rule(label, value, target, failures):
-    if value > target + 1e-9:
-        failures.append("%s: utilization %.2f%% is above the %.0f%% target" % (label, value, target))
-    elif value < target - UTILIZATION_BELOW:
-        failures.append("%s: utilization %.2f%% is more than %.0f points below the %.0f%% target" % (
-            label, value, UTILIZATION_BELOW, target))
+    if abs(value - target) > UTILIZATION_MARGIN + 1e-9:
+        side = "above" if value > target else "below"
+        failures.append("%s: utilization %.2f%% is more than %.0f point %s the %.0f%% target" % (
+            label, value, UTILIZATION_MARGIN, side, target))
 
 
 def strip_top(top):
@@ -288,7 +290,7 @@ def check_utilization(layouts):
         if core <= 0:
             raise Unusable("%s has no rows" % tile["path"])
         value = 100 * cells / core
-        rows.append(("gre_tile", "%.2f" % cells, "%.2f" % core, "%.2f%%" % value, "%.0f%%" % TILE_UTILIZATION))
+        rows.append(("gre_tile", "%.2f" % cells, "%.2f" % core, "%.2f%%" % value, window(TILE_UTILIZATION)))
         utilization_rule("gre_tile", value, TILE_UTILIZATION, failures)
 
     if "gre_top" in layouts:
@@ -306,7 +308,7 @@ def check_utilization(layouts):
         srams = [cell for cell in top["cells"] if cell["master"].startswith("fakeram")]
         filled = area(strip_cells) + area(srams)
         value = 100 * filled / usable
-        rows.append(("gre_top strip", "%.2f" % filled, "%.2f" % usable, "%.2f%%" % value, "%.0f%%" % TOP_UTILIZATION))
+        rows.append(("gre_top strip", "%.2f" % filled, "%.2f" % usable, "%.2f%%" % value, window(TOP_UTILIZATION)))
         utilization_rule("gre_top strip", value, TOP_UTILIZATION, failures)
     table("utilization", ("level", "cells um2", "area um2", "utilization", "target"), rows)
     if "gre_top" in layouts:

@@ -10,7 +10,6 @@ from check_floorplan import edge_of, expand, read_def, tile_position
 # layer, track pitch and track offset from the die origin
 TRACKS = {"M5": (0.048, 0.012), "M6": (0.064, 0.016)}
 OPPOSITE = {"west": "east", "south": "north"}
-TILE_ROW_BITS = 130
 
 
 def on_track(value, layer):
@@ -106,22 +105,23 @@ def check_array(top, tile, order, failures):
             if not on_track(first[axis], layer):
                 failures.append("%s of %s is off the top's %s tracks" % (source[1], tiles[source[0]][0], layer))
 
-    # top pass-through pins against the first and last column
+    # top pass-through pins on the tracks of the first and last column's pins
     last_col = max(col for _, col in tiles)
+    row_bits = sum(1 for name in tile["pins"] if name.startswith("pt_in["))
     for (row, col) in tiles:
-        for bit in range(TILE_ROW_BITS):
-            for port, tile_pin, wanted in (("pt_in", "pt_in", 0), ("pt_out", "pt_out", last_col)):
+        for bit in range(row_bits):
+            for port, wanted in (("pt_in", 0), ("pt_out", last_col)):
                 if col != wanted:
                     continue
-                name = "%s[%d]" % (port, TILE_ROW_BITS * row + bit)
+                name = "%s[%d]" % (port, row_bits * row + bit)
                 pin = top["pins"].get(name)
                 if pin is None or pin["y"] is None:
                     failures.append("top pin %s is missing or not placed" % name)
                     continue
-                _, y = absolute((row, col), "%s[%d]" % (tile_pin, bit))
-                if abs(pin["y"] - y) > TRACKS["M6"][0] + 1e-6:
-                    failures.append("top pin %s at %.3f and its tile pin at %.3f are more than one track apart" % (
-                        name, pin["y"], y))
+                _, y = absolute((row, col), "%s[%d]" % (port, bit))
+                if abs(pin["y"] - y) > 1e-6 or pin["layer"] != "M6":
+                    failures.append("top pin %s at %.3f in %s is not on the M6 track of its tile pin at %.3f" % (
+                        name, pin["y"], pin["layer"], y))
 
 
 def main():

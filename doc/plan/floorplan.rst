@@ -129,6 +129,11 @@ of logic away from them, rounded to the 0.432 um grid. Every SRAM sits at
 y = 4.32 um, a multiple of the M4 pitch and the row height, so its pins are on
 the M4 tracks.
 
+The rows below each SRAM and its 2.16 um halo are removed, and a placement
+blockage covers them. The macro cuts the M1 and M2 rails of those rows off from
+the straps above, so cells placed there hang on a long rail and dropped 3.44%
+at the top's first sign-off.
+
 Strip utilization
 -----------------
 
@@ -140,8 +145,13 @@ tap is left inside. The column width follows from the netlist:
 
 .. code-block:: text
 
-   usable = (cell area + 4 x 1404.5 um2) / 0.52
-   column = (usable - pair areas) / 93.41 um, rounded up to 0.432 um, at least 20.736 um
+   usable = (0.85 x cell area + 4 x 1404.5 um2) / 0.52
+   column = (usable - pair areas + cleared) / 93.41 um, rounded up to 0.432 um, at least 20.736 um
+
+The factor 0.85 is the routed strip's cell area over the synthesized cell area
+of the second routed top: placement removes more synthesis buffers than the
+clock tree and repair add in the strip. ``cleared`` is the area under the SRAMs
+that has no rows.
 
 With three tile columns each column of the array stands over a usable region:
 the west column over the covariance pair, the middle column over the middle,
@@ -206,13 +216,42 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` holds a placed DEF to these rules: the outline
-grid, the utilization (measured as above, from 6 points below the target, for
-the growth still to come, to 2 points above it), pin edges and layers, tile
+grid, the utilization (measured as above), pin edges and layers, tile
 orientation, origins and channels, SRAM orientation, halves and facing, the
 south pin groups, the scan ports (two chains a column and three in the strip),
 that every flop is a scan flop but those of the reset synchronizers, and the
-top routing layer in the flow settings.
+top routing layer in the flow settings. On a floorplan (option
+``--floorplan``) the cells are not placed yet, so the utilization is not
+judged there.
+
+The routed tile must land within one point of 58% and the routed strip within
+one point of 52%. A placed design has not had its clock tree, hold cells and
+timing repairs yet, so its utilization is held to the routed window divided by
+the growth still to come. The lower bound is divided by the larger growth and
+the upper bound by the smaller one:
+
+=====  =================  =============  ================
+level  growth to routing  routed window  placement window
+=====  =================  =============  ================
+tile   1.085 to 1.10      57% to 59%     51.8% to 54.4%
+strip  1.033              51% to 53%     49.4% to 51.3%
+=====  =================  =============  ================
+
+The tile outline is sized with a growth of 1.10 from the scan netlist. In the
+second and third tile runs the cell area grew by 1.100 and 1.096 from global
+placement to routing, and by 1.088 and 1.085 from the end of placement (Runs).
+The lower bound therefore uses 1.10, which holds at global placement, where CI
+checks the tile, and the upper bound 1.085, which holds after the placement
+repairs. The strip figure comes from the first routed top, whose strip went
+from 47.3% at placement to 48.85% after routing. It rests on that one run, and
+it is smaller than the tile's because the SRAMs, which take most of the filled
+area, do not grow. A tile placed at 54.7%, above its window, is among the bad
+inputs on which CI sees the check fail.
+
 ``scripts/check_pin_alignment.py`` checks that every pin of the order file is
-on its edge and on a track, in order, within one track of its partner, and in
-the array within one track of the neighbour's pin and of the top pin that feeds
-it.
+on its edge and on a track, in order, and within one track of its partner. In
+the array it checks that every tile pin is within one track of its partner on
+the neighbouring tile, and that every pass-through pin of the top lies on the
+M6 track of the tile pin that it feeds or that feeds it. CI runs both scripts
+on the tile's global placement, and on the top's floorplan built on views of
+the tile's floorplan, which fixes the tile's size and pins.

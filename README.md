@@ -51,4 +51,4 @@ The project needs the tools of the `chip` machine image: Yosys with read_slang, 
 
 `make signoff` takes several hours: the tile's detailed route took 79 to 83 minutes on 8 threads with a peak of 20 GB, the top's 2 hours 21 minutes on 14 threads, and the top's `signoff` run 2 hours on 6 cores, most of it DRC. The own checks that it runs are the flat timing and skew of the assembled array (`flat-timing`, `clock-skew`), the hold-buffer, SLVT and utilization shares (`check-hold-share`, `check-vt-share`, `check-utilization`), the four-state simulation (`check-fourstate`), the scan shift simulations (`scan-sim-tile`, `scan-sim-top`), the top's floorplan and pin alignment (`top-checks`), and each of them on its bad inputs (`own-cases`).
 
-`make ci` took 30 minutes (1,779 s) in the last CI run and 28 minutes in a clean clone with an empty HOME on 4 threads, most of it the top's mutant runs beside the tile's synthesis and placement, against the 20 minutes it aims at.
+`make ci` runs its parts side by side (`make -k -j8`): the model tests, the function sign-off of both levels, the tile flow through global placement with its placement, floorplan and pin checks, the top's floorplan on views of the tile's floorplan with the floorplan and array pin checks, an early `signoff` run on the tile's global placement and on the top's floorplan, the unit benches, and the own checks on their bad inputs. In a clean clone on 4 threads it took 20 minutes 42 seconds and 22 minutes 36 seconds while other routing and timing runs kept the 15-core machine at an average load of 20 and 25, against 31 minutes 30 seconds at a load of 17 for the former sequence. From the processor time of each part, it would take about 15 minutes on an idle machine. The longest chain is the tile's synthesis (3.4 minutes of processor time), floorplan and grid (0.4 minutes), global placement (10 minutes alone at a load of 12, most of it the two repair passes of timing-driven placement) and the early run (1.5 minutes). The top's function sign-off runs beside it, and about 6 minutes of it are the proofs of the surviving mutants. Every flow stage's log ends with its wall and processor time and peak memory, which `make stage-times` collects into runs/stage_times.rst.
