@@ -156,6 +156,7 @@ case-pins-top:
 	$(call expect_fail,$(call pin_alignment,tests/cases/tile_small.def,tests/cases/pin_order_small.csv) --top tests/cases/top_pin_off_track.def,$(top)/case_pins.log,is not on the M6 track of its tile pin)
 
 pictures:
+	$(PYTHON) flow/picture.py $(top)/finish.def runs/gre_top_floorplan.png --width 400 --lef $(tile)/views/gre_tile.lef --clock
 	$(PYTHON) flow/picture.py $(tile)/place.def runs/gre_tile_place.png --width 360
 	$(PYTHON) flow/picture.py $(top)/place.def runs/gre_top_place.png --width 520 --lef $(tile)/views/gre_tile.lef
 	$(PYTHON) flow/render.py $(tile)/gre_tile.gds runs/gre_tile_route.png 360 40,50

@@ -35,7 +35,7 @@ The reset run of the tile bench and the corereset run of the top bench start eve
 
 ``make -C tests/unit/tile_chain reset-stage`` builds the column chain unit bench and both testbenches on a copy of the RTL and on a copy patched by ``tests/cases/tile_chain/plain_reset_stage.patch``, which turns the tile's reset stage back into the plain register that it was before its asynchronous clear. The reset run of the unit bench and the two runs above must pass on the first copy and fail on the second. On the patched copy the unit bench stops at the ``rst_out_n`` check of tile 0 at the first reset in mid traffic, and the tile run stops at the ``write_decode_ahead`` assertion at the first rising edge of ``clk``.
 
-The corereset run fails on the present RTL, and so does the ``reset-stage`` target. The run stops at the first rising edge of ``clk`` on the ``done_held`` assertion of ``eig_sort`` in tile ``g_row[0].g_col[0]``. The RTL describes the clear of ``rst_sync`` as an event on the falling edge of ``rst_in_n``. A tile stage whose ``rst_in_n`` starts low, because the stage below it or the strip's synchronizer started at 0, sees no falling edge, keeps a random 1 until the first rising edge of ``clk``, and the tile's registers take that edge out of reset. A flop with asynchronous clear is cleared by the level, so silicon does not do this, but the gate-level simulation of sign-off starts from random values too and meets the same fault. Of ten starts of corereset (seeds 1 to 8 of ``+verilator+rand+reset+2``, all ones and all zeros), seeds 1, 2, 4, 5, 6 and 8 fail this way and the others pass.
+The first version of the stage, without its output gate, failed the corereset run at the first rising edge of ``clk`` on the ``done_held`` assertion of ``eig_sort`` in tile ``g_row[0].g_col[0]``. The RTL describes the clear of ``rst_sync`` as an event on the falling edge of ``rst_in_n``, and a tile stage whose ``rst_in_n`` starts low, because the stage below it or the strip's synchronizer started at 0, saw no falling edge and kept a random 1 until the first edge. A flop with asynchronous clear is cleared by the level, so silicon does not do this, but the two-state gate-level simulation of sign-off starts from random values too. Of ten starts of corereset (seeds 1 to 8 of ``+verilator+rand+reset+2``, all ones and all zeros), seeds 1, 2, 4, 5, 6 and 8 failed this way. With the stage's output gated by ``rst_in_n`` (``GATE_OUTPUT``), all ten starts pass, and so do the workload and apbreset runs from random starts.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -188,9 +188,9 @@ The bench sends the ``cov`` stream, configures each batch through APB, and takes
    * - valid and ready
      - While valid is high and ready low, ``eig`` and ``grp`` hold their words unchanged.
    * - batch numbers
-     - An ``eig`` word of batch b (counting batches that are not dropped) is taken only while b is less than 8 plus the number of batches whose best word and ``eig_last`` word have both been taken.
+     - An ``eig`` word of batch b (counting batches that are not dropped) is taken only while b is less than 8 plus the number of batches whose best word and ``eig_last`` word have both been taken by the output stages.
    * - group entries
-     - An ``eig`` word of a user in group g (counting groups over the stream) is taken only while at most 32 groups up to g have their group word not yet taken.
+     - An ``eig`` word of a user in group g (counting groups over the stream) is taken only while at most 32 groups up to g have their group word not yet taken by the ``grp`` output stage.
    * - registers
      - After the first reset every register reads its reset value. After the traffic, ``STATUS`` reads 0, ``ERROR_FLAGS`` and ``ERROR_COUNT`` read what the tag rules give for the stream, ``BATCH_COUNT`` the best words taken, ``USER_COUNT`` half the ``eig`` words taken, ``STARTED`` the sequence number of the last batch with bit 8 set, ``ID`` 0x47524531 and ``CTRL`` 0. An access to 0x030 or 0xFFC ends with PSLVERR, and the read returns 0.
    * - pass-through
@@ -201,6 +201,8 @@ The bench sends the ``cov`` stream, configures each batch through APB, and takes
      - ``apb_pready`` is low in every ``pclk`` sample in which ``presetn`` or ``apb_psel`` is low.
    * - APB
      - Every access that meets no reset ends within 200 ``pclk`` cycles and without PSLVERR.
+
+The output stages take words ahead of the ports, and a batch number or a group entry is freed when its stage takes the word. The ``grp`` stage holds at most two words, and these are the next two taken at the port. The batch number and group entry checks of an ``eig`` word therefore wait until two more ``grp`` words have been taken, and count the best and group words among them as taken by the stage. Where the traffic ends or the core is reset first, each missing word counts both as a best word and as a group word.
 
 The bench configures a batch before its first word when the batch's line in ``cfg.hex`` differs from the active configuration. It writes the four shadow registers, reads ``STARTED`` until it shows the last earlier batch that is not dropped, and then writes 1 to ``CTRL``. The first batch after a reset is compared with the reset values and waits for no batch.
 
@@ -248,8 +250,8 @@ The first and the last of these are checked on alternate trials. A ``STATUS`` re
      - R3
    * - stalls
      - stalls
-     - ``grp_ready`` is held low until no ``eig`` word has moved for 2500 cycles while the ``cov`` port is blocked or the stream has been sent. Then ``eig_ready`` is held low until no ``grp`` word has moved for 2500 cycles under the same condition, and both readies are random as in batches for 1500 cycles. This repeats to the end.
-     - Batch numbers and group entries under stall. At the end of a ``grp_ready`` stall, every batch whose groups fit in the 32 entries, counting the groups whose word has not been taken, and whose batch number is free has sent all its ``eig`` words. At the end of an ``eig_ready`` stall, every batch that had a free batch number and enough free result slots has sent its best word, and ``STARTED`` shows the last of them, so dispatch used every batch number and started no batch beyond them.
+     - ``grp_ready`` is high until some batch with a free batch number, together with the batches before it, has exactly 34 group words not yet taken (the 32 entries and the two words of the output stage), as long as the rest of the stream holds that many groups. ``grp_ready`` is then held low until no ``eig`` word has moved for 2500 cycles while the ``cov`` port is blocked or the stream has been sent. Then ``eig_ready`` is held low until no ``grp`` word has moved for 2500 cycles under the same condition, and both readies are random as in batches for 1500 cycles. This repeats to the end. In the first stall six group words are taken, so the first five batches of the case (40 one-user groups) need every entry.
+     - Batch numbers and group entries under stall. At the end of a ``grp_ready`` stall, every batch whose batch number is free and whose groups fit in the 32 entries, counting the groups whose word has not been taken, has sent all its ``eig`` words. The first two words taken after the stall are those that the output stage held, and their group words count as taken. At the end of an ``eig_ready`` stall, ``USER_COUNT`` and ``BATCH_COUNT`` are at most two words ahead of the port. Every batch that had a free batch number and enough free result slots, both counted from these registers, has sent its best word to the stage, and ``STARTED`` shows the last of them, so dispatch used every batch number and started no batch beyond them.
      - R5, S2
    * - tagerr
      - tagerr
@@ -316,9 +318,35 @@ In ``gre_top`` both slots of a tile are not done together in practice. That need
 Coverage and mutants
 --------------------
 
-``signoff run ... --only lock,design,bench,coverage,mutants`` on the RTL of commit ``cdd87a0`` gave lines 100% and branches 100% in the tile, and lines 100% and branches 99.4% in the top, before the top bench had its phases run.
+The figures below come from ``signoff run signoff/gre_tile.toml --only lock,design,bench,coverage,mutants -j 4`` and the same run of ``signoff/gre_top.toml``, on the RTL with the output stages of the ``grp`` and ``eig`` ports and the gated tile reset stage, with the runs of this document.
 
-The mutant figures come from ``signoff run signoff/gre_tile.toml --only lock,design,bench,mutants -j 4`` and ``signoff run signoff/gre_top.toml --only lock,design,bench,mutants -j 4``, run on the frozen RTL with the runs of this document. The tile benches killed 30 of 30 mutants and 17 of 20 control mutants, the top benches 28 of 30 and 19 of 20. The phases run of the top bench kills top mutant 110, which lets slot 0 of tile ``g_row[2].g_col[2]`` leave the free state on beat 0 of its load. A load whose beats straddle the slot's frame boundary then starts a frame early and reads entries that have not been loaded yet, and the other runs load a slot in those cycles only by chance.
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs passed
+     - lines
+     - branches
+     - mutants caught
+     - control mutants caught
+   * - ``gre_tile_tb``
+     - 10 of 10
+     - 100% (555)
+     - 100% (244)
+     - 30 of 30
+     - 17 of 20
+   * - ``gre_top_tb``
+     - 12 of 12
+     - 100% (1,293)
+     - 99.6% (536 of 538)
+     - 28 of 30
+     - 19 of 20
+
+The top runs do not reach two branches: the scan arm of the ``rst_sync`` output, because every run holds ``scan_mode`` low, and the ``APB_PENDING`` state of ``apb_regs`` kept for a further cycle. The mutant check set aside top control mutant 90 (bit 2 of the ``step`` count of ``dispatch`` held at 1 in its launch branch) without a proof, as a change that shows only on a RAM's idle pins, in reads that no output uses or in the order of words, and drew another in its place. In the tile the check proved control mutants 103 and 104 equivalent and replaced them in the same way.
+
+The stalls run kills top mutant 21, which opens group entry 28 whenever another entry opens. That entry is then never handed out, and 31 entries remain. Before the output stages, the first ``grp_ready`` stall filled the 32 entries exactly with the first four batches of the stalls case, and the mutant left the fourth batch waiting. With the stages the port owes two more group words than the entries hold, so the four batches fitted in the mutant too. The stall now starts after six group words have been taken, so that the first five batches need all 32 entries and both words of the stage, and the mutant holds back the fifth batch.
+
+The phases run of the top bench kills top mutant 109, which lets slot 0 of tile ``g_row[2].g_col[2]`` leave the free state on beat 0 of its load. A load whose beats straddle the slot's frame boundary then starts a frame early and reads entries that have not been loaded yet, and the other runs load a slot in those cycles only by chance.
 
 The survivors of that draw are listed below with the numbers that the mutant check gives them. An equivalent mutant changes no output for any input, for the reason given, and no test can kill it.
 

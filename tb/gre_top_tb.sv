@@ -10,6 +10,7 @@ module gre_top_tb;
   localparam int GROUP_USERS = 8;
   localparam int BATCH_NUMBERS = 8;
   localparam int GROUP_ENTRIES = 32;
+  localparam int STAGE_WORDS = 2;
   localparam int RESULT_SLOTS = 256;
   localparam int SEQUENCES = 256;
   localparam int TILE_COLS = 3;
@@ -175,6 +176,7 @@ module gre_top_tb;
   longint batch_finish [0:MAX_BATCHES-1];
   bit eig_hold_low = 1'b0;
   bit grp_hold_low = 1'b0;
+  bit grp_hold_high = 1'b0;
   int eig_stall_left = 0;
   int grp_stall_left = 0;
   int release_edges = 0;
@@ -197,6 +199,17 @@ module gre_top_tb;
   logic [128:0] eig_held = '0;
   bit grp_hold = 1'b0;
   logic [63:0] grp_held = '0;
+
+  // eig word checks waiting for the grp stage
+  typedef struct {
+    int record;
+    int group;
+    int open;
+    int eig_last;
+    int best;
+    int group_words;
+  } owed_check_t;
+  owed_check_t owed [$];
 
   // APB requests and the last transfer
   event apb_start;
@@ -233,6 +246,7 @@ module gre_top_tb;
   endfunction
 
   function automatic void finish_run();
+    settle_owed(1'b1);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -456,7 +470,7 @@ module gre_top_tb;
     end
     if (grp_hold_low) begin
       grp_ready = 1'b0;
-    end else if (ready_mode == READY_ALWAYS) begin
+    end else if (grp_hold_high || ready_mode == READY_ALWAYS) begin
       grp_ready = 1'b1;
     end else if (grp_stall_left > 0) begin
       grp_stall_left--;
@@ -520,25 +534,39 @@ module gre_top_tb;
     record = pass * records + user_record[user];
     group = pass * groups + record_group_base[user_record[user]] + user_group[user];
 
-    // a batch number is freed only when both its best word and its eig_last word were taken
-    if (record >= BATCH_NUMBERS + (best_taken < eig_last_taken ? best_taken : eig_last_taken)) begin
-      error($sformatf("eig word of batch %0d while only %0d batches were freed: more than %0d batch numbers in use",
-                      record, best_taken < eig_last_taken ? best_taken : eig_last_taken, BATCH_NUMBERS));
-    end
-
-    // a group entry is freed only when its group word was taken
     open = 0;
     for (int g = lowest_open_group; g <= group; g++) open += group_done[g] ? 0 : 1;
-    if (open > GROUP_ENTRIES) begin
-      error($sformatf("eig word of group %0d while %0d groups up to it are open: more than %0d group entries in use",
-                      group, open, GROUP_ENTRIES));
-    end
+    owed.push_back('{record, group, open, eig_last_taken, best_taken, group_taken_total});
 
     last_eig_group = group;
     eig_taken++;
     if (word[128]) begin
       batch_finish[record] = cycle;
       eig_last_taken++;
+    end
+  endfunction
+
+  // A batch number is freed when the stages have taken its best word and its eig_last word, and a group entry when the
+  // grp stage has taken its group word. The stage holds at most two words, which are the next ones at the port, so a
+  // check waits for two more grp words, or counts both as best and as group words where the traffic ends first.
+  function automatic void settle_owed(bit ended);
+    int later;
+    int best_staged;
+    int groups_staged;
+    while (owed.size() > 0) begin
+      later = group_taken_total + best_taken - owed[0].group_words - owed[0].best;
+      if (!ended && later < STAGE_WORDS) break;
+      best_staged = best_taken + (later < STAGE_WORDS ? STAGE_WORDS - later : 0);
+      groups_staged = group_taken_total - owed[0].group_words + (later < STAGE_WORDS ? STAGE_WORDS - later : 0);
+      if (owed[0].record >= BATCH_NUMBERS + (best_staged < owed[0].eig_last ? best_staged : owed[0].eig_last)) begin
+        error($sformatf("eig word of batch %0d while at most %0d batches were freed: more than %0d batch numbers in use",
+                        owed[0].record, best_staged < owed[0].eig_last ? best_staged : owed[0].eig_last, BATCH_NUMBERS));
+      end
+      if (owed[0].open - groups_staged > GROUP_ENTRIES) begin
+        error($sformatf("eig word of group %0d while %0d groups up to it were open and at most %0d staged: more than %0d group entries in use",
+                        owed[0].group, owed[0].open, groups_staged, GROUP_ENTRIES));
+      end
+      void'(owed.pop_front());
     end
   endfunction
 
@@ -611,6 +639,7 @@ module gre_top_tb;
     end
     if (grp_valid === 1'b1 && grp_ready === 1'b1) begin
       check_grp_word(grp_data);
+      settle_owed(1'b0);
       last_progress = cycle;
     end
   endfunction
@@ -946,6 +975,7 @@ module gre_top_tb;
   task automatic wait_outputs();
     while (!stream_done || eig_taken < passes * eig_count || best_taken < passes * records) @(clk_sampled);
     repeat (500) @(clk_sampled);
+    settle_owed(1'b1);
     for (int record = 0; record < passes * records; record++) begin
       for (int j = 0; j < record_groups[record % records]; j++) begin
         if (!line_taken[(record / records) * grp_count + record_first[record % records] + j]) begin
@@ -1024,8 +1054,32 @@ module gre_top_tb;
     return best_taken < eig_last_taken ? best_taken : eig_last_taken;
   endfunction
 
-  // eig words that must have left once grp_ready has been low for long: the batches whose groups fit in the 32 entries
-  function automatic int eig_due();
+  // groups not taken at the port, up to a batch
+  function automatic int open_through(int last);
+    int open;
+    int base;
+    open = 0;
+    for (int record = next_best; record <= last; record++) begin
+      base = (record / records) * groups + record_group_base[record % records];
+      for (int j = 0; j < record_groups[record % records]; j++) open += group_done[base + j] ? 0 : 1;
+    end
+    return open;
+  endfunction
+
+  // a batch in flight that exactly fills the entries and the stage
+  function automatic bit entries_exactly_full();
+    int limit;
+    limit = BATCH_NUMBERS + batches_freed();
+    if (limit > passes * records) limit = passes * records;
+    for (int record = next_best; record < limit; record++) begin
+      if (open_through(record) == GROUP_ENTRIES + STAGE_WORDS) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // eig words that must have left once grp_ready has been low for long: the batches whose groups fit in the entries
+  // and the group words that the stage holds
+  function automatic int eig_due(int staged);
     int open;
     int due;
     int base;
@@ -1035,34 +1089,60 @@ module gre_top_tb;
       if (record >= BATCH_NUMBERS + batches_freed()) break;
       base = (record / records) * groups + record_group_base[record % records];
       for (int j = 0; j < record_groups[record % records]; j++) open += group_done[base + j] ? 0 : 1;
-      if (open > GROUP_ENTRIES) break;
+      if (open > GROUP_ENTRIES + staged) break;
       due += 2 * record_users[record % records];
     end
     return due;
   endfunction
 
-  // every batch number that is free must have been used once eig_ready has been low for long, unless result slots ran out
+  // every batch number that is free must have been used once eig_ready has been low for long, unless result slots ran out;
+  // the stages take words ahead of the ports, so the frees are counted from USER_COUNT and BATCH_COUNT
   task automatic check_numbers_used();
     logic [31:0] data;
+    int users_staged;
+    int best_staged;
+    int last_staged;
+    int freed;
     int launched;
     int started;
     int complete;
+    apb_read(REG_USER_COUNT, data);
+    users_staged = int'(data);
+    if (users_staged < eig_taken / 2 || users_staged > (eig_taken + STAGE_WORDS) / 2) begin
+      error($sformatf("eig_ready low: USER_COUNT reads %0d with %0d eig words taken at the port", users_staged, eig_taken));
+    end
+    apb_read(REG_BATCH_COUNT, data);
+    best_staged = int'(data[15:0]);
+    if (best_staged < best_taken || best_staged > best_taken + STAGE_WORDS) begin
+      error($sformatf("eig_ready low: BATCH_COUNT reads %0d with %0d best words taken at the port", best_staged, best_taken));
+    end
+
+    last_staged = 0;
+    launched = 0;
+    for (int record = 0; record < passes * records; record++) begin
+      launched += record_users[record % records];
+      if (launched > users_staged) break;
+      last_staged++;
+    end
+    freed = best_staged < last_staged ? best_staged : last_staged;
+
     started = 0;
     complete = 0;
     launched = 0;
     for (int record = 0; record < passes * records; record++) begin
-      if (record >= BATCH_NUMBERS + batches_freed() || launched + 1 - eig_taken / 2 > RESULT_SLOTS) break;
+      if (record >= BATCH_NUMBERS + freed || launched + 1 - users_staged > RESULT_SLOTS) break;
       started++;
       launched += record_users[record % records];
-      if (launched - eig_taken / 2 <= RESULT_SLOTS) complete++;
+      if (launched - users_staged <= RESULT_SLOTS) complete++;
     end
-    if (best_taken < complete) begin
-      error($sformatf("eig_ready low: %0d best words taken, but %0d batches had a batch number and result slots", best_taken, complete));
+    if (best_staged < complete) begin
+      error($sformatf("eig_ready low: %0d best words taken by the stage, but %0d batches had a batch number and result slots",
+                      best_staged, complete));
     end
     apb_read(REG_STARTED, data);
     if (started > 0 && (!data[8] || int'(data[7:0]) != sequence_of(started - 1))) begin
       error($sformatf("eig_ready low with %0d batches freed: STARTED reads %h, expected batch %0d as the last one started",
-                      batches_freed(), data, started - 1));
+                      freed, data, started - 1));
     end
   endtask
 
@@ -1071,9 +1151,19 @@ module gre_top_tb;
     int quiet;
     int phase;
     int seen;
-    int due;
+    int due [0:STAGE_WORDS];
+    int held;
+    int after;
+    int staged;
+    int group_words;
     phase = 0;
     while (!stream_done || eig_taken < passes * eig_count || best_taken < passes * records) begin
+
+      // let group words go until a batch exactly fills the entries and the stage, so that the stall needs every entry
+      grp_hold_high = 1'b1;
+      while (!entries_exactly_full() && open_through(passes * records - 1) >= GROUP_ENTRIES + STAGE_WORDS) @(clk_sampled);
+      grp_hold_high = 1'b0;
+
       grp_hold_low = 1'b1;
       quiet = 0;
       seen = eig_taken;
@@ -1083,25 +1173,39 @@ module gre_top_tb;
         else quiet++;
         seen = eig_taken;
       end
-      due = eig_due();
-      $display("stall %0d: grp_ready low until cycle %0d, %0d batches have sent eig_last, %0d best words were taken, %0d groups with results are open, %0d eig words taken of %0d due",
-               phase, cycle, eig_last_taken, best_taken, open_groups(), eig_taken, due);
-
-      // the phases repeat until the stream has drained, which a design that failed here may never do
-      if (eig_taken < due) error($sformatf("grp_ready low: %0d eig words taken, but the 32 group entries allow %0d", eig_taken, due));
-      if (errors > 0) finish_run();
+      for (int words = 0; words <= STAGE_WORDS; words++) due[words] = eig_due(words);
+      held = eig_taken;
+      $display("stall %0d: grp_ready low until cycle %0d, %0d batches have sent eig_last, %0d best words were taken, %0d groups with results are open, %0d eig words taken of %0d to %0d due",
+               phase, cycle, eig_last_taken, best_taken, open_groups(), eig_taken, due[0], due[STAGE_WORDS]);
       grp_hold_low = 1'b0;
       if (stream_done && eig_taken == passes * eig_count) break;
+
+      // the first words taken after the stall are those that the output stage held, and their groups left the entries
       eig_hold_low = 1'b1;
       quiet = 0;
       seen = group_taken_total + best_taken;
+      after = 0;
+      staged = 0;
       while (quiet < 2500) begin
+        group_words = group_taken_total;
         @(clk_sampled);
+        if (group_taken_total + best_taken != seen && after < STAGE_WORDS) begin
+          after++;
+          staged += group_taken_total - group_words;
+        end
         if (group_taken_total + best_taken != seen || !(stream_done || (cov_valid && !cov_ready))) quiet = 0;
         else quiet++;
         seen = group_taken_total + best_taken;
       end
-      $display("stall %0d: eig_ready low until cycle %0d, %0d best words taken", phase, cycle, best_taken);
+      $display("stall %0d: eig_ready low until cycle %0d, %0d best words taken, the grp stage held %0d group words, so %0d eig words were due",
+               phase, cycle, best_taken, staged, due[staged]);
+
+      // the phases repeat until the stream has drained, which a design that failed here may never do
+      if (held < due[staged]) begin
+        error($sformatf("grp_ready low: %0d eig words taken, but %0d group entries and %0d staged group words allow %0d", held,
+                        GROUP_ENTRIES, staged, due[staged]));
+      end
+      if (errors > 0) finish_run();
       check_numbers_used();
       if (errors > 0) finish_run();
       eig_hold_low = 1'b0;
@@ -1290,6 +1394,7 @@ module gre_top_tb;
     #(RESET_NS);
 
     // scoreboards start again with the stream
+    settle_owed(1'b1);
     eig_taken = 0;
     eig_last_taken = 0;
     best_taken = 0;
