@@ -107,3 +107,63 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - the offending user and later words through last-in-batch are discarded; earlier users form the batch; with none, nothing is emitted
      - model tag-rule tests; top bench run ``tagerr`` (pass)
+
+Review of the clock distribution and the reset stage
+----------------------------------------------------
+
+The new top clock distribution, the tile reset stage and the output stages were reviewed once more by a reviewer who had only the requirements and the changed plan, and who worked the budgets, the reset sequences and the stage counts through by hand. No finding breaks either change. The findings below were accepted and the plan was changed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by (result)
+   * - T1
+     - The reset clear passes three tiles' ``rst_in_n`` to ``rst_out_n`` gates, which are false paths in the tile, so no level bounds the path from the strip's reset synchronizer through a column to the reset tree of the top tile (about 600 to 870 ps against about 920).
+     - medium
+     - flat timing carries the tile's exception with its reason, and the tile's leg from ``rst_in_n`` to its registers stays timed (370 ps); a bound on the gate itself is not possible in the tile's constraints, whose input and output delays already take 1.2 ns
+     - ``make flat-timing`` on the third top (not run: the third top was not routed to the end)
+   * - T2
+     - The SRAM clock pins lead the register mean by 90 ps, so against the latest register they lie about 100 to 120 ps early, beyond the 100 ps skew target, and the plan did not say whether they count.
+     - medium
+     - the SRAM clock pins are a scheduled offset outside the register skew group (plan, Clocks and reset and Constraints); the skew check leaves them out
+     - ``make clock-skew`` (leaves the SRAM pins out); SRAM leads of 70 to 110 ps at the third top's clock tree
+   * - T3
+     - The plan gave the SRAM lead as about 50 ps in one section and 90 ps in another; 50 ps at SS leaves -16 ps of hold at FF on every SRAM input.
+     - low
+     - one value with its corner: 90 ps at SS, about 54 ps at FF
+     - plan text
+   * - T4
+     - The lead takes 0.95 L from the hold slack of the SRAM read paths, which the plan did not derive.
+     - low
+     - the plan states the condition on the SRAM's clock-to-output at FF
+     - sign-off hold at FF (not run on the third top)
+   * - T5
+     - Recovery and removal at the reset stage's clear were not named as checked, and a minimum input delay of -50 ps lets ``rst_in_n`` release before the stage's own edge.
+     - low
+     - the plan states that recovery and removal are timed in both modes and repaired with hold
+     - sign-off slack at the tile (recovery and removal items)
+   * - T6
+     - Two sentences said that every tile enters reset at the same edge as the strip, which does not hold when the core reset falls within the clear delay of a column before an edge.
+     - low
+     - reworded to the first edge after the fall, or the next one
+     - plan text; tile bench ``reset`` and unit bench ``reset`` (pass)
+   * - T7
+     - With the output stages, the plan did not say where a word counts as taken for the counters and for freeing group entries, batch numbers and result slots, nor where the valid gates sit.
+     - low
+     - a word counts as taken when the output stage takes it; the counters can run two words ahead of the port; the valid gates sit at the stage outputs
+     - top bench run ``stalls``, which checks the counters against the port and the frees against the stage (passes)
+   * - T8
+     - The constraints still spoke of the middle vertical channel, and the clock layers read as if no other net used M6 and M7.
+     - low
+     - wording corrected: the spine runs over the middle tile column, and the tile tree is the only clock net guided on M6 and M7
+     - plan text
+   * - T9
+     - The strip's registers are padded to within the skew allowance of the latest register, so a port register can sit up to about 100 ps before the mean from which the port budgets count.
+     - low
+     - open: the pad target for port registers is not yet set apart; the third top's registers lie 455 to 505 ps at SS against a mean of 476 ps
+     - sign-off port timing (not run on the third top)

@@ -40,4 +40,11 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_tile_route_3`        tile   routed           -1.4       -1.4        -42.0   0         0      8,449 um2   56.0%
 :doc:`gre_top_route_2`         top    global route     -72.5      -1,712.5    8.5     0         -      4,727 um2   -
 :doc:`gre_top_route_2`         top    routed           -45.0      -1,427.4    -11.8   0         0      4,727 um2   -
+:doc:`gre_top_cts_3`           top    placement        -52.4      -3,961.9    -       -         -      4,349 um2   -
+:doc:`gre_top_cts_3`           top    clock tree       -97.5      -8,978.2    -       -         -      4,614 um2   -
+:doc:`gre_top_cts_3`           top    placement        0.0        0.0         -       -         -      4,580 um2   49.8%
+:doc:`gre_top_cts_3`           top    clock tree       -14.5      -60.9       -       -         -      4,864 um2   -
+:doc:`gre_tile_route_4`        tile   placement        0.0        0.0         -       -         -      7,625 um2   52.6%
+:doc:`gre_tile_route_4`        tile   clock tree       -3.0       -12.8       -       -         -      8,306 um2   57.3%
+:doc:`gre_tile_route_4`        tile   global route     -1.8       -2.4        13.4    0         -      8,313 um2   57.3%
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========
