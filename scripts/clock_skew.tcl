@@ -73,7 +73,8 @@ foreach sram [get_cells -filter "ref_name == fakeram_256x128" *] {
   lappend sram_lines [format "%-40s %8.1f %8.1f" [get_full_name $pin] {*}$times]
 }
 
-set lines [list "clock skew on clk at $corner, ps after the clock edge at the clk port" "" \
+set lines [list "clock skew on clk at $corner, ps after the clock edge at the clk port" \
+  "parasitics: $flat_spef with $inner_spef under each tile instance" "" \
   [format "%-28s %8s %10s %10s %10s %10s" group registers "early min" "early max" "late min" "late max"]]
 set all {}
 foreach name [concat $tile_names strip] {

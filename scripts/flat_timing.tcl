@@ -37,30 +37,6 @@ proc owner {name} {
 }
 
 # fillers, decaps and taps have no Liberty view and no pins
-# whether the net of a driver passes a tile's edge, to another level or back into its own tile (the scan loop)
-proc crosses_edge {driver} {
-  set pattern [string map {\\ {}} $driver]
-  set object [get_ports -quiet $pattern]
-  if {[llength $object] == 1} {
-    set object [sta::get_port_pin $object]
-  } else {
-    set object [get_pins -quiet $pattern]
-  }
-  if {[llength $object] != 1} {
-    error "annotation report: $driver is not in the design"
-  }
-  set crosses 0
-  set pins [$object connected_pin_iterator]
-  while {[$pins has_next]} {
-    set pin [$pins next]
-    if {![$pin is_leaf] || [owner [get_full_name $pin]] ne [owner $driver]} {
-      set crosses 1
-    }
-  }
-  $pins finish
-  return $crosses
-}
-
 proc strip_physical {from to} {
   set input [open $from]
   set output [open $to w]
@@ -87,49 +63,52 @@ set corner [setting CORNER ""]
 if {$corner ni {SS FF}} {
   error "CORNER must be SS or FF, not '$corner'"
 }
+set mode [setting MODE ""]
+if {$mode ni {func shift}} {
+  error "MODE must be func or shift, not '$mode'"
+}
 # the skew check reuses this session, in a folder of its own
-set out [setting OUT build/gre_top/flat]/$corner/[expr {[info exists flat_load_only] ? "skew" : "timing"}]
+set out [setting OUT build/gre_top/flat]/$mode/$corner/[expr {[info exists flat_load_only] ? "skew" : "timing"}]
 file mkdir $out
 set tile_netlist [setting TILE_NETLIST build/gre_tile/finish.v]
-set tile_spef [setting TILE_SPEF build/gre_tile/finish.spef]
-set sdc [setting SDC constraints/gre_top.func.sdc]
+set top_netlist [setting TOP_NETLIST build/gre_top/finish.v]
+set flat_spef [setting FLAT_SPEF build/gre_top/flat/gre_top_flat.spef]
+set joins [file rootname $flat_spef].joins
+set inner_spef [setting TILE_INNER_SPEF build/gre_top/flat/gre_tile_inner.spef]
+set sdc [setting SDC constraints/gre_top.$mode.sdc]
 set patch [setting PATCH ""]
-
-# development only: the top's netlist and wires from its placement, in place of its final files
-set estimate [setting TOP_ESTIMATE ""]
-if {$estimate ne ""} {
-  if {![file readable $estimate]} {
-    error "$estimate is missing"
-  }
-  set top_netlist $out/gre_top_placed.v
-  set top_spef $out/gre_top_placed.spef
-  set channel [open $out/estimate.tcl w]
-  puts $channel "source flow/platform.tcl
-read_db $estimate
-foreach lib \[concat \[cell_libs L $corner\] \[list \$sram_lib\]\] { read_liberty \$lib }
-source \$platform/setRC.tcl
-set_wire_rc -clock -layer M5
-write_verilog $top_netlist
-estimate_parasitics -placement -spef_file $top_spef"
-  close $channel
-  exec {*}[setting OPENROAD "openroad -threads 4 -exit -no_init"] $out/estimate.tcl >& $out/estimate.log
-  puts "note: development run, the top's parasitics are estimated from $estimate"
-  # the placed top has no clock tree, so its clock arrivals spread over nanoseconds; reconvergence pessimism removal
-  # then keeps every launch apart and passed 12 GB, so development runs are timed without it
-  set sta_crpr_enabled 0
-  puts "note: development run, clock reconvergence pessimism is not removed"
-} else {
-  set top_netlist [setting TOP_NETLIST build/gre_top/finish.v]
-  set top_spef [setting TOP_SPEF build/gre_top/finish.spef]
-}
 set missing {}
-foreach file [concat $tile_netlist $tile_spef $top_netlist $top_spef $sdc $patch] {
+foreach file [concat $tile_netlist $top_netlist $flat_spef $joins $inner_spef $sdc $patch] {
   if {![file readable $file]} {
     lappend missing $file
   }
 }
 if {[llength $missing]} {
   error "missing: [join $missing {, }]"
+}
+
+# the stitcher's record of its sources and of the tile pins it joined
+set sources {}
+set joined_nets {}
+set joined_pins 0
+set open_pins 0
+set channel [open $joins]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(top|tile) (\S+)$} $line -> level file]} {
+    dict set sources $level $file
+  } elseif {[regexp {^join \S+ (\S+) \S+$} $line -> net]} {
+    dict set joined_nets $net 1
+    incr joined_pins
+  } elseif {[regexp {^open \S+$} $line]} {
+    incr open_pins
+  } else {
+    close $channel
+    error "$joins: unparsed line '$line'"
+  }
+}
+close $channel
+if {[dict size $sources] != 2 || !$joined_pins} {
+  error "$joins names no sources or no joined pins"
 }
 
 # libraries and netlists
@@ -154,39 +133,30 @@ if {[llength $tile_names] != 12} {
 }
 puts "linked gre_top with 12 tiles ($dropped physical-only cells left out), [elapsed]"
 
-# parasitics: the top's own, then the tile's for each instance
-quiet "read_spef $top_spef" {
-  read_spef -reduce $top_spef
+# parasitics: the top's nets with the joined crossing nets, then each instance's inner nets
+quiet "read_spef $flat_spef" {
+  read_spef -reduce $flat_spef
 }
 foreach name $tile_names {
   quiet "read_spef -path $name" {
-    read_spef -reduce -path $name $tile_spef
+    read_spef -reduce -path $name $inner_spef
   }
 }
 puts "read 13 parasitics files, [elapsed]"
 
-# an unannotated driver may only be a port or pin without loads; a net that crosses a tile's edge is split between
-# two files and its driver's network misses the far side, and the timer then leaves loads on the near side
-# unannotated too, so those nets are counted and any other gap stops the check
+# every load must be annotated; a driver may go without parasitics only when nothing it drives has a Liberty view
 set annotation [quiet annotation {
   report_parasitic_annotation -report_unannotated
 }]
 set section ""
 set driver ""
-set split {}
 set gaps {}
 foreach line [split $annotation "\n"] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.?$} $line -> count section]} {
     continue
   }
   if {[regexp {^  (\S+)$} $line -> load] && $section eq "partially unannotated"} {
-    if {[owner $driver] ne [owner $load] || [crosses_edge $driver]} {
-      dict set split $driver 1
-    } elseif {$estimate ne ""} {
-      dict set gaps $driver 1
-    } else {
-      error "parasitics miss $load of the net driven by $driver"
-    }
+    lappend gaps "$load on the net driven by $driver"
   } elseif {[regexp {^ (\S+)$} $line -> driver]} {
     if {$section eq "unannotated"} {
       set pattern [string map {\\ {}} $driver]
@@ -203,7 +173,7 @@ foreach line [split $annotation "\n"] {
       while {[$pins has_next]} {
         set pin [$pins next]
         if {[$pin is_leaf] && [$pin is_load]} {
-          error "$driver drives [get_full_name $pin] without parasitics"
+          lappend gaps "[get_full_name $pin] on the net driven by $driver, which has no parasitics"
         }
       }
       $pins finish
@@ -212,10 +182,11 @@ foreach line [split $annotation "\n"] {
     error "annotation report: unparsed line '$line'"
   }
 }
-puts "note: [dict size $split] nets cross a tile edge and are timed from the driver's side of the edge only"
-if {[dict size $gaps]} {
-  puts "note: development run, the estimated parasitics miss loads of [dict size $gaps] nets"
+if {[llength $gaps]} {
+  puts [join [lrange $gaps 0 9] "\n"]
+  error "parasitics miss [expr {[llength $gaps] == 1 ? "a load" : "[llength $gaps] loads"}], the first: [lindex $gaps 0]"
 }
+puts "every load is annotated, [dict size $joined_nets] nets joined at $joined_pins tile pins, [elapsed]"
 
 # constraints, with the tree built at both levels
 set sta_recovery_removal_checks_enabled 1
@@ -247,20 +218,94 @@ foreach name [concat $tile_names top] {
   }
 }
 
-# worst path to every endpoint, from each tile's registers and from the top's; a path leaves a tile through one of
-# its output pins, so a tile's own endpoints count as inside only in the query without -through
-# path ends live only until the next query, so the worst path's report is kept as text
-set groups {tile-to-tile tile-to-top top-to-tile inside-tile inside-top}
-set results {}
-foreach side {max min} {
-  foreach group $groups {
-    dict set results $side $group [dict create paths 0 failing 0 worst "" endpoint "" path ""]
+# edge of every tile port, from the tile's pin order
+set opposite {west east east west south north north south}
+set port_edge {}
+foreach row [read_pin_order flow/gre_tile/pin_order.csv] {
+  lassign $row edge pin partner
+  dict set port_edge $pin $edge
+  if {$partner ne ""} {
+    dict set port_edge $partner [dict get $opposite $edge]
   }
 }
 
+proc tile_row {name} {
+  if {![regexp {g_row\[(\d+)\]} $name -> row]} {
+    error "no row in $name"
+  }
+  return $row
+}
+
+# the port of a tile on the net of a leaf pin, in the given direction
+proc tile_port {pin tile direction} {
+  set found ""
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_hierarchical] && [owner [get_full_name $other]] eq $tile
+        && [get_property $other direction] eq $direction} {
+      set found [$other port_name]
+    }
+  }
+  $pins finish
+  if {$found eq ""} {
+    error "no $direction pin of $tile on the net of [get_full_name $pin]"
+  }
+  return $found
+}
+
+# crossing group of a path: the edge by which it leaves its tile or enters one from the top
+proc crossing_group {end} {
+  global port_edge
+  set pins [lreverse [[$end path] pins]]
+  set index [lsearch -exact $pins [get_property $end startpoint]]
+  if {$index < 0} {
+    error "startpoint missing from the path to [get_full_name [$end pin]]"
+  }
+  set from [owner [get_full_name [lindex $pins $index]]]
+  set driver ""
+  set load ""
+  set previous ""
+  foreach pin [lrange $pins $index end] {
+    if {$previous ne "" && [$previous is_driver] && [$pin is_load]} {
+      # the scan loop leaves a tile and enters it again on one wire, so only the nets show the crossing there
+      if {[owner [get_full_name $pin]] ne $from
+          || ($from ne "top" && [get_nets -of_objects $pin] ne [get_nets -of_objects $previous])} {
+        set driver $previous
+        set load $pin
+        break
+      }
+    }
+    set previous $pin
+  }
+  if {$load eq ""} {
+    error "the path to [get_full_name [$end pin]] stays in $from"
+  }
+  set to [owner [get_full_name [$end pin]]]
+  if {$from eq "top"} {
+    set tile [owner [get_full_name $load]]
+    set edge [dict get $port_edge [tile_port $load $tile input]]
+    return "top-to-tile $edge row [tile_row $tile]"
+  }
+  set edge [dict get $port_edge [tile_port $driver $from output]]
+  if {$to eq "top"} {
+    return "tile-to-top $edge row [tile_row $from]"
+  }
+  if {$to eq $from} {
+    return "tile-to-tile loop"
+  }
+  return "tile-to-tile $edge"
+}
+
+# each group keeps its endpoint count, misses and worst path; path ends live only until the next query, so the
+# worst path's report is kept as text
+set results {}
 proc tally {side group end} {
   global results
   set slack [sta::time_sta_ui [$end slack]]
+  if {![dict exists $results $side $group]} {
+    dict set results $side $group [dict create paths 0 failing 0 worst "" endpoint "" path ""]
+  }
   set entry [dict get $results $side $group]
   dict incr entry paths
   if {$slack < 0} {
@@ -280,57 +325,75 @@ proc worst_paths {side args} {
   return [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack {*}$args]
 }
 
+# worst path to every endpoint from each tile through its output pins, and from the top into the tiles; then the
+# worst path to every endpoint of the design, of which those inside one level are listed for information
 foreach side {max min} {
   foreach name $tile_names {
     set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     foreach end [worst_paths $side -from [dict get $launch $name] -through $outputs] {
-      tally $side [expr {[owner [get_full_name [$end pin]]] eq "top" ? "tile-to-top" : "tile-to-tile"}] $end
-    }
-    foreach end [worst_paths $side -from [dict get $launch $name]] {
-      if {[owner [get_full_name [$end pin]]] eq $name} {
-        tally $side inside-tile $end
-      }
+      tally $side [crossing_group $end] $end
     }
   }
   foreach end [worst_paths $side -from [dict get $launch top]] {
-    tally $side [expr {[owner [get_full_name [$end pin]]] eq "top" ? "inside-top" : "top-to-tile"}] $end
+    if {[owner [get_full_name [$end pin]]] ne "top"} {
+      tally $side [crossing_group $end] $end
+    }
+  }
+  foreach end [worst_paths $side] {
+    set from [owner [get_full_name [get_property $end startpoint]]]
+    set to [owner [get_full_name [$end pin]]]
+    if {$from eq $to} {
+      tally $side [expr {$to eq "top" ? "inside top" : "inside a tile"}] $end
+    }
   }
   puts "[dict get {max setup min hold} $side] paths found, [elapsed]"
 }
 
+# groups by kind, edge and row
+proc group_order {a b} {
+  set rank {tile-to-tile 0 top-to-tile 1 tile-to-top 2 inside 3}
+  set key_a [list [dict get $rank [lindex $a 0]] {*}[lrange $a 1 end]]
+  set key_b [list [dict get $rank [lindex $b 0]] {*}[lrange $b 1 end]]
+  return [string compare $key_a $key_b]
+}
+
 # report
 set report [open $out/flat_timing.rpt w]
-set lines [list "flat timing of gre_top at $corner" \
-  "tile: $tile_netlist, $tile_spef" "top: $top_netlist, $top_spef" "constraints: $sdc" ""]
-if {$estimate ne ""} {
-  lappend lines "development run: the top's parasitics are estimated from its placement, not signed off" ""
-}
-lappend lines [format "%-13s %-6s %8s %8s %10s  %s" group check paths failing "worst ps" "worst endpoint"]
+set lines [list "flat timing of gre_top, $mode mode at $corner" \
+  "netlists: $tile_netlist, $top_netlist" \
+  "parasitics: $flat_spef, joined from [dict get $sources top] and [dict get $sources tile]" \
+  "  with $inner_spef under each tile instance" \
+  "  [dict size $joined_nets] nets joined at $joined_pins tile pins, $open_pins tile pins open at the top" \
+  "constraints: $sdc" ""]
+lappend lines [format "%-26s %-6s %9s %8s %10s  %s" group check endpoints failing "worst ps" "worst endpoint"]
 set failed {}
 foreach side {max min} {
   set check [dict get {max setup min hold} $side]
+  set groups [lsort -command group_order [dict keys [dict get $results $side]]]
+  foreach kind {tile-to-tile top-to-tile tile-to-top} {
+    if {![llength [lsearch -all -inline -glob $groups "$kind *"]]} {
+      lappend failed "no $kind $check path"
+    }
+  }
   foreach group $groups {
     set entry [dict get $results $side $group]
-    set worst [dict get $entry worst]
-    lappend lines [format "%-13s %-6s %8d %8d %10s  %s" $group $check [dict get $entry paths] \
-      [dict get $entry failing] [expr {$worst eq "" ? "-" : [format %.1f $worst]}] [dict get $entry endpoint]]
-    if {$group in {inside-tile inside-top}} {
+    lappend lines [format "%-26s %-6s %9d %8d %10.1f  %s" $group $check [dict get $entry paths] \
+      [dict get $entry failing] [dict get $entry worst] [dict get $entry endpoint]]
+    if {[string match "inside *" $group]} {
       continue
     }
-    if {![dict get $entry paths]} {
-      lappend failed "no $group $check path"
-    } elseif {[dict get $entry failing]} {
+    if {[dict get $entry failing]} {
       lappend failed "$group $check misses at [dict get $entry failing] endpoints"
     }
   }
 }
-lappend lines "" "inside-tile and inside-top are listed for information and do not count."
+lappend lines "" "The inside groups count the endpoints whose worst path starts and ends in one tile or in the top; they" \
+  "are listed for information and do not count."
 puts $report [join $lines "\n"]
 foreach side {max min} {
-  foreach group {tile-to-tile tile-to-top top-to-tile} {
-    set path [dict get $results $side $group path]
-    if {$path ne ""} {
-      puts $report "\nworst $group [dict get {max setup min hold} $side] path\n$path"
+  dict for {group entry} [dict get $results $side] {
+    if {![string match "inside *" $group]} {
+      puts $report "\nworst $group [dict get {max setup min hold} $side] path\n[dict get $entry path]"
     }
   }
 }
@@ -338,7 +401,7 @@ close $report
 puts [join $lines "\n"]
 
 set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]
-puts "flat timing $corner: $verdict, [elapsed]"
+puts "flat timing $mode $corner: $verdict, [elapsed]"
 if {[llength $failed]} {
   exit 1
 }

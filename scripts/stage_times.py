@@ -9,17 +9,24 @@ import sys
 # the line that the Makefile's run macro appends to every stage log
 TIMES = re.compile(r"^stage time: ([\d.]+) s wall, ([\d.]+) s user, ([\d.]+) s system, (\d+) kB peak resident, "
                    r"exit (\d+)$")
+KILLED = re.compile(r"^Command terminated by signal (\d+)")
 
 
 def stage_of(path):
     """Wall and processor seconds, peak kB and exit status from a log's last stage line, or None."""
     found = None
+    signal = None
     with open(path, errors="replace") as handle:
         for line in handle:
+            # time reports exit 0 for a stage that a signal ended, after a line of its own
+            killed = KILLED.match(line)
+            if killed:
+                signal = "signal " + killed.group(1)
             match = TIMES.match(line.rstrip("\n"))
             if match:
                 wall, user, system, peak, status = match.groups()
-                found = (float(wall), float(user) + float(system), int(peak), int(status))
+                found = (float(wall), float(user) + float(system), int(peak), signal or int(status))
+                signal = None
     return found
 
 
