@@ -26,7 +26,7 @@ SRAM_ORIENTS = {"N", "S", "FN", "FS"}
 TILE = {
     "utilization": 58.0,
     "routed": 1.0,
-    "growth": (1.085, 1.10),
+    "growth": (1.085, 1.103),
     "size_x": 4.32,
     "size_y": 8.64,
     "max_layer": "M6",

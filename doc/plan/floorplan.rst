@@ -233,16 +233,16 @@ the upper bound by the smaller one:
 =====  =================  =============  ================
 level  growth to routing  routed window  placement window
 =====  =================  =============  ================
-tile   1.085 to 1.10      57% to 59%     51.8% to 54.4%
+tile   1.085 to 1.103     57% to 59%     51.7% to 54.4%
 strip  1.033              51% to 53%     49.4% to 51.3%
 =====  =================  =============  ================
 
 The tile outline is sized with a growth of 1.10 from the scan netlist. In the
-second and third tile runs the cell area grew by 1.100 and 1.096 from global
-placement to routing, and by 1.088 and 1.085 from the end of placement (Runs).
-The lower bound therefore uses 1.10, which holds at global placement, where CI
-checks the tile, and the upper bound 1.085, which holds after the placement
-repairs. The strip figure comes from the first routed top, whose strip went
+second, third and fourth tile runs the cell area grew by 1.100, 1.096 and 1.103
+from global placement to routing, and by 1.088, 1.085 and 1.090 from the end of
+placement (Runs). The lower bound therefore uses 1.103, which holds at global
+placement, where CI checks the tile, and the upper bound 1.085, which holds
+after the placement repairs. The strip figure comes from the first routed top, whose strip went
 from 47.3% at placement to 48.85% after routing. It rests on that one run, and
 it is smaller than the tile's because the SRAMs, which take most of the filled
 area, do not grow. A tile placed at 54.7%, above its window, is among the bad

@@ -38,6 +38,8 @@ puts [format "global_route: worst hold %.1f ps" [sta::time_sta_ui [sta::worst_sl
 write_db $build/global_route.odb
 
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
+# the routed layout is kept before filler placement, which can still stop the stage
+write_db $build/route_unfilled.odb
 filler_placement $fill_cells
 global_connect
 write_db $build/route.odb

@@ -50,8 +50,10 @@ set mend_setup_floor 40
 set mend_rounds 4
 
 # routing
+# each threshold voltage fills its own gaps: a row with slvt cells needs slvt fillers (DPL-0050)
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 set min_layer M2
 set max_layer M6
 set min_clock_layer M4

@@ -37,6 +37,8 @@ write_db $build/global_route.odb
 
 # a report after every iteration shows where the first passes leave their violations
 detailed_route -output_drc $build/route.drc.rpt -drc_report_iter_step 1 -verbose 1
+# the routed layout is kept before filler placement, which can still stop the stage
+write_db $build/route_unfilled.odb
 filler_placement $fill_cells
 global_connect
 write_db $build/route.odb

@@ -98,8 +98,10 @@ set min_clock_layer M4
 set trunk_min_span 20
 set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_margin 20
+# each threshold voltage fills its own gaps: a row with slvt cells needs slvt fillers (DPL-0050)
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 
 # repair on the routed top
 set eco_setup_margin 5

@@ -1,40 +1,52 @@
 # Goby-GRE
 
-Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs.
+Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs. **It is not signed off**: neither level has a SIGNOFF PASS, and the misses stand in `signoff/pending`.
 
-<img src="runs/gre_top_route.png" width="260" alt="routed gre_top: twelve tiles above the control strip, M4 to M7"> <img src="runs/gre_tile_route.png" width="260" alt="routed gre_tile, M4 and M5">
+<img src="runs/gre_top_floorplan.png" width="300" alt="gre_top floorplan: twelve tiles (blue) above the control strip with its SRAMs (orange), logic (grey) and fenced surplus (red), and the tile clock spine and row wires (green)">
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the test plan is [doc/verification.rst](doc/verification.rst), and the review findings are in [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/README.rst](runs/README.rst).
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the test plan is [doc/verification.rst](doc/verification.rst), the integration notes are [doc/integration.rst](doc/integration.rst), and the review findings are in [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-Not signed off. Both levels are routed with no router violations and have their GDS. The tile has its LEF and Liberty views, and its full `signoff` run passes 23 checks and fails slack (setup -32.1 ps, hold -17.4 ps), electrical (slew on up to 23 pins) and rtl (register match). The top was routed on that tile (`runs/gre_top_route_2.rst`), and its full `signoff` run passes 19 checks, DRC, LVS, equivalence, crossings, routing, power and the benches among them. It fails gatesim, rtl, slack (setup -51.7 ps, hold -11.8 ps), electrical, clocks, IR (3.44%) and levels; structure and exceptions failed on the configuration and pass on a rerun, and the throughput goal stays open. The figures of both runs are in `runs/signoff.csv`. The register-match failure at both levels comes from the names that synthesis gives the registers of unpacked arrays, and a tile synthesized with those arrays mapped to registers first passes rtl; that tile, routed again with repair at global route, passes 23 checks with rtl and slew met and misses setup by 1.4 ps and hold on two port paths by up to 43 ps (`runs/gre_tile_route_3.rst`). The committed tile flow holds those changes with the earlier outline; the tile and top in `runs/signoff.csv` were built before them, and the top has not been rebuilt on the new tile. The RTL is frozen at commit `cdd87a0` (see the plan, section RTL freeze). Open items stand in `signoff/pending`.
+What is closed: the RTL and both testbenches (12 top runs and 10 tile runs pass, with coverage and the mutant bars met), the throughput goal at twelve tiles, the flat timing method (every crossing net joined at the tile pin), CI in parallel parts, the hand-off collection (`make handoff`), and the review of the new clock distribution and reset stage.
 
-| target | required | measured | run |
+What is open: the last full sign-off runs of both levels (commit `0c0357c`, `runs/gre_tile_route_2.rst`, `runs/gre_top_route_2.rst`, figures in `runs/signoff.csv`) failed slack, electrical, clocks, IR, rtl, gatesim and levels at the top and slack, electrical and rtl at the tile. The work since then has answered each class at its cause but has not yet been through a sign-off run:
+
+- The top clock distribution is a spine of SLVT buffers on wide M7 over the middle tile column with M6 row wires (`runs/gre_top_cts_3.rst`). At the third top's clock tree the tile pins arrive at 250 to 322 ps at SS and the registers at a mean of 476 ps, against 744 to 772 and 914 ps before, and setup is -14.5 ps. That top's detailed route was stopped in its third pass (`runs/gre_top_route_3.rst`), so no routed top carries the new tree yet.
+- Each tile's reset stage now clears with the incoming reset and releases on `clk`, gated so that a two-state random start is cleared too. The RTL benches pass from random starts; gatesim has not run on the new netlists.
+- `grp_ready` and `eig_ready` now feed two-entry output stages, which took them from -97.5 and -64.4 ps to met at the top's clock tree.
+- The rows below the SRAMs are removed (IR), the top's synthesis keeps register names (609 mismatches down to 118 next-state differences in `u_dispatch` and `u_sinr_rate`, cause not found), the tile's port-path hold misses are mended in the flow, and an eco stage with fill in its own session now runs in `make signoff`.
+- The fourth tile routed to no violations on the 120.96 um square, with setup -1.8 ps and hold +13.4 ps at global route (`runs/gre_tile_route_4.rst`), but the stage stopped in filler placement on SLVT cells and its database was lost; the route is being run again.
+
+| target | required | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile routed: -32.1 ps worst setup slack on 24 endpoints at sign-off; top routed: -51.7 ps on 83 endpoints at sign-off, most of them port paths | `runs/gre_tile_route_2.rst`, `runs/gre_top_route_2.rst` |
-| hold at FF | met | tile routed: -17.4 ps on `res_in_valid` at sign-off; top routed: -11.8 ps on 19 SRAM write-data pins at sign-off | `runs/gre_tile_route_2.rst`, `runs/gre_top_route_2.rst` |
-| flat timing of the array | met at SS and FF | SS: tile-to-tile +255.3 ps, tile-to-top +31.1 ps, top-to-tile -7.4 ps (10 endpoints on `pt_in`); FF: every crossing group met, worst hold +14.1 ps | `make flat-timing` on the final netlists and SPEFs |
-| skew across tiles and top | 100 ps | tile 24.7 ps at sign-off; array at SS: late spread 109.1 ps, early 98.4 ps; at FF: 68.1 and 58.8 ps | `make clock-skew` on the final netlists and SPEFs |
-| hold buffers | under 8% of cell area | tile 6.20% (5,066 cells), top 2.40% (978 cells), 6.05% over the array | `make check-hold-share` on both `finish.def` |
-| SLVT cells | at most 28% | 0% (LVT only) | `make check-vt-share` |
-| utilization | tile 58%, top 52% of the strip | tile 57.6% routed; strip 48.85% routed, within the check's 6-point allowance below 52% | `make check-utilization` |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | last sign-off: tile -32.1 ps on 24 endpoints, top -51.7 ps on 83 endpoints; since then tile -1.8 ps at global route, top -14.5 ps at its clock tree | `runs/gre_tile_route_2.rst`, `runs/gre_top_route_2.rst` (0c0357c); `runs/gre_tile_route_4.rst`, `runs/gre_top_cts_3.rst` (9cbac92) |
+| hold at FF | met | last sign-off: tile -17.4 ps, top -11.8 ps on 19 SRAM write-data pins; tile +13.4 ps at global route | same |
+| flat timing of the array | met at SS and FF, func and shift | joined at every tile pin, on the second top: func SS top-to-tile -36.7 ps (2 endpoints) and -10.4 ps (west row 3), tile-to-top -2.6 ps, tile-to-tile met; func FF hold +8.2 ps; shift met | `make flat-timing`, `doc/flat_timing.rst` (494b16c) |
+| skew across tiles and top | 100 ps | second top, joined parasitics: SS late 109.9 ps, early 98.5 ps; FF 76.9 and 66.4 ps; third top's clock tree: tile pins within 25 ps after padding | `make clock-skew` (494b16c); `runs/gre_top_cts_3.rst` |
+| hold buffers | under 8% of cell area | second top and its tile: tile 6.20%, top 2.40%, 6.05% over the array | `make check-hold-share` (0c0357c) |
+| SLVT cells | at most 28% | second top and its tile: 0%; the new flow uses SLVT for clock buffers, the tile tree and the last setup repairs | `make check-vt-share` (0c0357c) |
+| utilization | tile 58 +- 1%, strip 52 +- 1% | tile 57.3% after global route (fourth tile); strip 49.8% at placement of the third top, in its window of 49.4 to 51.3%; routed strip 48.85% on the second top | `runs/gre_tile_route_4.rst`, `scripts/check_floorplan.py` (9cbac92); `make check-utilization` (0c0357c) |
+| outline | tile 14,650 um2, top 247,300 um2 at most | 120.96 x 120.96 um (14,631 um2), 397.44 x 622.08 um (247,239 um2) | floorplan |
 | channels | at most 10 um | 8.64 um between tiles, 9.99 um from the strip to the array | `make check-utilization` |
-| layers | tile M1-M6, top M1-M7, power M8-M9 | as set in the flow | `flow/*/setup.tcl` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.25% (1.7 mV at 23.7 mW); top 3.44% (24.1 mV at 329 mW) in the rows under an SRAM, 13 cells over 2.5% | `signoff run signoff/gre_*.toml`, `runs/gre_top_route_2.rst` |
-| throughput at twelve tiles | one covariance per 40 cycles | 38.0 cycles per user (29.8 at sixteen tiles) | top bench, workload run |
-| size | about 450,000 cells | about 810,000 (12 x 65,362 + 25,900 at synthesis) | synthesis; see doc/plan.rst, Size |
-| bench, coverage, mutants | pass | pass at both levels: lines 100%, branches 100% (tile) and 99.4% (top) on `cdd87a0`, mutants 30 of 30 and 17 of 20 (tile), 28 of 30 and 19 of 20 (top) with the phases run | `signoff run ... --only lock,design,bench,coverage,mutants`, `signoff run ... --only lock,design,bench,mutants` |
-| scan | every chain shifts | tile 4 chains and top 9 chains pass the shift simulation on the stitched netlists, and the top's 9 again on its clock-tree netlist with the strip chains restitched | `make scan-sim-tile scan-sim-top`, `make SCAN_STAGE=cts scan-sim-top` |
+| layers | tile M1-M6, top M1-M7, power M8-M9 | as set in the flow; the tile tree is guided on M6 and M7 | `flow/*/setup.tcl` |
+| static IR drop | 0.5% tile, 2.5% top | last sign-off: tile 0.25%, top 3.44% in the rows under an SRAM, which the floorplan now removes | `runs/gre_top_route_2.rst` (0c0357c) |
+| throughput at twelve tiles | one covariance per 40 cycles | 38.0 cycles per user | top bench, workload run (a4f5916) |
+| size | about 450,000 cells | about 810,000 (12 x 65,362 + 25,900 at synthesis) | synthesis; plan, Size |
+| bench, coverage, mutants | pass | tile: 10 runs, lines and branches 100%, mutants 30 of 30 and 17 of 20; top: 12 runs, lines 100%, branches 99.6%, mutants 28 of 30 and 19 of 20 | `signoff run ... --only lock,design,bench,coverage,mutants` (a4f5916) |
+| scan | every chain shifts | second top and its tile: tile 4 chains and top 9 chains pass the shift simulation | `make scan-sim-tile scan-sim-top` (0c0357c) |
 | four-state | no control output unknown after reset | pass on the RTL | `make check-fourstate` |
-| assertions | each seen to fail | all 21 cases fire on a patched copy of the RTL | `make assertion-cases` |
+| assertions | each seen to fail | 22 cases fire on a patched copy of the RTL; the reset stage's own case fails all three benches | `make assertion-cases`, `make -C tests/unit/tile_chain reset-stage` (a4f5916) |
+| pin alignment | partners within one track, pass-through pins on their tile pin's track | pass on the tile and on the top's floorplan in CI | `make ci` (8594306) |
 
-The locked throughput goal of 30 cycles per user holds for sixteen tiles; at the twelve tiles set from the first synthesis the requirements accept 40, and the row stays open in `signoff/pending`.
+Every open item stands in `signoff/pending` with its figure and cause: the tile's setup, hold, slew and register match, the top's setup, output setup, hold, slew, clock slew, IR, register match, gatesim and levels, and the own checks `flat_timing`, `clock_skew` and `utilization_strip`.
 
 ### Known weaknesses
 
-- The top's clock latency is about 910 ps at SS, because the tile tree is a string of repeaters of at most 60 um and the strip is padded to the latest tile. With the 5% derates, a port path that shares little of the tree loses about 100 ps to it, which is most of the top's setup misses, and the SRAM hold misses come from the same spread. A lower-latency tile distribution is the next clock-tree work.
-- The flat timing check links both netlists and reads the SPEF of each level, but OpenSTA does not join a net that crosses a tile edge: it times such a net (3,767 of them) from the driver's side only, so crossing paths read a few ps optimistic (see the flat timing document).
+- The global router takes the tile tree through the vertical channels on M4 and M5, so timing at the top's global route reads the tile pins up to 200 ps late, and the top's timing repair waits for the extracted layout in the eco stage. The guides that detailed routing follows are redrawn on M6 and M7.
+- The first detailed-routing pass of the top leaves 7,588 to 8,582 violations, mostly end-of-line keep-out and shorts on M2 in the strip; where they lie has not been read, and the top's detailed route takes more than two hours.
+- The SRAM clock pins land 70 to 110 ps ahead of the register mean against 90 ps, because each takes the register-tree tap that fits best.
+- The strip's port registers are padded only to within the skew allowance of the latest register, so one can sit early of the mean from which the port budgets count (review finding T9).
 - The survivors of the mutant draw are argued equivalent or out of the top's reach in the verification document; top mutant 16 (an inverted clock-gate clock) is equivalent only in simulation without delays.
 - The step-length assertion of `tile_core` fires when a step loses its last cross-block write, but a step longer than the frame wraps past it, because the write-back is decoded modulo the half frame. Such a step is caught by the issue-window assertion when both slots run, and otherwise only by the bench results.
 
@@ -48,7 +60,8 @@ The project needs the tools of the `chip` machine image: Yosys with read_slang, 
     make tile-finish tile-views tile-gds top-finish top-gds   # both levels to GDS, with the tile's hand-off views
     make signoff                 # every level from a clean checkout to GDS, signoff at both levels, and the own checks
     make ci                      # the test command: model tests, function sign-off, tile flow, early checks, unit benches
+    make handoff                 # views, netlists, SPEF, SDC and a manifest of both levels, from finished builds
 
-`make signoff` takes several hours: the tile's detailed route took 79 to 83 minutes on 8 threads with a peak of 20 GB, the top's 2 hours 21 minutes on 14 threads, and the top's `signoff` run 2 hours on 6 cores, most of it DRC. The own checks that it runs are the flat timing and skew of the assembled array (`flat-timing`, `clock-skew`), the hold-buffer, SLVT and utilization shares (`check-hold-share`, `check-vt-share`, `check-utilization`), the four-state simulation (`check-fourstate`), the scan shift simulations (`scan-sim-tile`, `scan-sim-top`), the top's floorplan and pin alignment (`top-checks`), and each of them on its bad inputs (`own-cases`).
+`make signoff` takes about 7.5 hours by the recorded stage times, against the 5 hours it aims at: the tile's detailed route took 73 to 83 minutes on 7 to 8 threads with a peak of 19 to 20 GB, the top's 2 hours 21 minutes on 14 threads, the eco stages are new, and the top's `signoff` run took 2 hours on 6 cores, most of it DRC. It has not been run from a clean checkout in one go. The own checks that it runs are the flat timing and skew of the assembled array (`flat-timing`, `clock-skew`), the hold-buffer, SLVT and utilization shares (`check-hold-share`, `check-vt-share`, `check-utilization`), the four-state simulation (`check-fourstate`), the scan shift simulations (`scan-sim-tile`, `scan-sim-top`), the top's floorplan and pin alignment (`top-checks`), and each of them on its bad inputs (`own-cases`).
 
 `make ci` runs its parts side by side (`make -k -j8`): the model tests, the function sign-off of both levels, the tile flow through global placement with its placement, floorplan and pin checks, the top's floorplan on views of the tile's floorplan with the floorplan and array pin checks, an early `signoff` run on the tile's global placement and on the top's floorplan, the unit benches, and the own checks on their bad inputs. In a clean clone on 4 threads it took 20 minutes 42 seconds and 22 minutes 36 seconds while other routing and timing runs kept the 15-core machine at an average load of 20 and 25, against 31 minutes 30 seconds at a load of 17 for the former sequence. From the processor time of each part, it would take about 15 minutes on an idle machine. The longest chain is the tile's synthesis (3.4 minutes of processor time), floorplan and grid (0.4 minutes), global placement (10 minutes alone at a load of 12, most of it the two repair passes of timing-driven placement) and the early run (1.5 minutes). The top's function sign-off runs beside it, and about 6 minutes of it are the proofs of the surviving mutants. Every flow stage's log ends with its wall and processor time and peak memory, which `make stage-times` collects into runs/stage_times.rst.
