@@ -145,7 +145,7 @@ case-floorplan:
 
 case-utilization:
 	mkdir -p $(tile)
-	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py gre_tile tests/cases/tile_dense_place.def --order tests/cases/pin_order_small.csv,$(tile)/case_utilization.log,utilization 54.7% is outside 51.8% to 54.4%)
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py gre_tile tests/cases/tile_dense_place.def --order tests/cases/pin_order_small.csv,$(tile)/case_utilization.log,utilization 54.7% is outside 51.7% to 54.4%)
 
 case-pins:
 	mkdir -p $(tile)
