@@ -98,7 +98,10 @@ foreach net [dict values $touched] {
 }
 puts "eco: $changed nets of changed cells and [expr {[dict size $touched] - $changed}] nets around them to route again"
 global_route -end_incremental
-detailed_route -output_drc $build/eco.drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
+# with nothing changed the router would still assign every track again
+if {[dict size $touched]} {
+  detailed_route -output_drc $build/eco.drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
+}
 
 # filler placement in this session, after remove_fillers, spends its time in the instance name table
 # (dbInst::create), so the fill is placed by flow/fill.tcl in a session of its own

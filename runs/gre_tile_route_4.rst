@@ -78,3 +78,24 @@ iteration         violations  minutes
 3                 28          6
 4 to 6            1, 1, 0     3
 ================  ==========  =========
+
+The detailed route was run again from the global-route database on 14 threads
+and ended with no violations after 44 minutes (peak 21.9 GB), with the same
+count after every pass (15,405, 2,083, 1,271, 28, 1, 1, 0).
+
+Eco stage
+---------
+
+On the extracted routed tile the eco stage found nothing to repair:
+
+.. code-block:: text
+
+   eco_start: wns 0.0 ps, tns 0.0 ps, cell area 8312.6 um2, 148193 instances
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   eco: 0 nets of changed cells and 0 nets around them to route again
+
+Its detailed route still started a track assignment of every wire of the tile,
+so the stage now skips detailed routing when no net was touched. The stage's
+convergence on real changes (the third tile's 3 to 7 violations) is therefore
+still untested.
