@@ -3,7 +3,10 @@ source flow/common.tcl
 set_thread_count $threads
 
 suppress_message STA 1212
-load_stage $build/route.odb $vts $corners $extra_libs
+# the routed layout before its fill: a database whose fillers were removed keeps an instance name table in
+# which every later filler_placement spends its time (dbInst::create, hasMember), in this session and in any
+# session that reads the database again, so the stage never removes fillers
+load_stage $build/route_unfilled.odb $vts $corners $extra_libs
 set ::clock_tree_built 1
 read_constraints $sdc
 source $platform/setRC.tcl
@@ -26,7 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend fixed $inst
   }
 }
-remove_fillers
 global_route -start_incremental
 repair_design
 # slvt cells are allowed for the last setup paths
@@ -103,6 +105,5 @@ if {[dict size $touched]} {
   detailed_route -output_drc $build/eco.drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
 }
 
-# filler placement in this session, after remove_fillers, spends its time in the instance name table
-# (dbInst::create), so the fill is placed by flow/fill.tcl in a session of its own
+# the fill is placed by flow/fill.tcl in a session of its own
 write_db $build/eco_unfilled.odb

@@ -24,10 +24,12 @@ top-cts: $(top)/cts.odb
 top-route: $(top)/route.odb
 top-finish: $(top)/finish.odb
 
-# streams of both levels; the platform ships no layout for the sram, which stays an empty cell
+# streams of both levels, with the lvt and slvt cells; the platform ships no layout for the sram, which stays
+# an empty cell
 platform_dir = $(FLOW_HOME)/platforms/asap7
 gds_kit = --tech $(platform_dir)/KLayout/asap7.lyt --lef $(platform_dir)/lef/asap7_tech_1x_201209.lef \
-  --lef $(platform_dir)/lef/asap7sc7p5t_28_L_1x_220121a.lef --gds $(platform_dir)/gds/asap7sc7p5t_28_L_220121a.gds
+  --lef $(platform_dir)/lef/asap7sc7p5t_28_L_1x_220121a.lef --gds $(platform_dir)/gds/asap7sc7p5t_28_L_220121a.gds \
+  --lef $(platform_dir)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --gds $(platform_dir)/gds/asap7sc7p5t_28_SL_220121a.gds
 gds_sram = --lef $(platform_dir)/lef/fakeram_256x128.lef --allow-empty fakeram_256x128
 
 $(tile)/gre_tile.gds: $(tile)/finish.odb flow/gds.py
