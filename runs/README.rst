@@ -50,4 +50,5 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_3`         top    global route     -26.1      -652.7      -       0         -      4,881 um2   -
 :doc:`gre_top_route_3`         top    detailed route   -          -           -       0         8,582  4,881 um2   -
 :doc:`gre_tile_route_4`        tile   detailed route   0.0        0.0         -       0         0      8,313 um2   57.3%
+:doc:`gre_tile_route_4`        tile   sign-off         7.8        0.0         7.1     0         0      8,313 um2   57.3%
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

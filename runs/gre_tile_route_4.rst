@@ -99,3 +99,66 @@ Its detailed route still started a track assignment of every wire of the tile,
 so the stage now skips detailed routing when no net was touched. The stage's
 convergence on real changes (the third tile's 3 to 7 violations) is therefore
 still untested.
+
+Rebuild from a clean build folder and sign-off
+----------------------------------------------
+
+The whole tile was built again from the committed files at commit ``adc6f32``
+into an empty build folder, on 8 threads a stage, and repeated the figures of
+the first build exactly: placement 0.0 ps, clock tree -3.0 ps, global route
+-1.8 ps with hold +13.4 ps, and detailed routing with the same violation count
+after every pass (15,405, 2,083, 1,271, 28, 1, 1, 0). On this host the route
+stage, global and detailed, took 27 minutes 41 seconds (peak 20.0 GB), against
+44 minutes for the detailed route alone on 14 threads before; the times of every
+stage are in :doc:`stage_times`.
+
+Filler placement stopped again, for over 37 minutes at 354 MB, in the fill
+session that reads the eco stage's database. A stack trace of the running
+session showed where:
+
+.. code-block:: text
+
+   #0  __strcmp_avx2
+   #1  odb::dbHashTable<odb::_dbInst, 128u>::hasMember(char const*)
+   #2  odb::dbInst::create(...)
+   #4  dpl::Opendp::placeRowFillers(...)
+   #5  dpl::Opendp::fillerPlacement(...)
+
+The eco stage had removed the route stage's 76,000 fillers before writing its
+database, and every new instance name is then checked against a name table
+that a fresh session does not rebuild. The eco stage now starts from
+``route_unfilled.odb``, which the route stage writes before its fill, and never
+removes fillers. Filler placement then took 2.6 seconds (76,229 fillers); the
+same command on the clock-tree database, which never held fillers, took 0.6 s.
+The GDS stream also took the SLVT cells' LEF and layout from then on: without
+them it stopped on 43 cells with no layout.
+
+The eco stage found nothing to repair on the extracted tile (0 delay cells, 0
+nets to route), and the finish stage read setup 0.0 ps and hold +11.1 ps.
+
+``signoff run signoff/gre_tile.toml --record`` on this build (commit
+``2d68d00`` with the tile's pending rows removed) gave:
+
+.. code-block:: text
+
+   figures: synth_cells=64086 die_area_um2=14631 core_area_um2=14566 cell_area_um2=8260.5
+     wire_length_um=2.9338e+05 power_mw=24.606 period_ns=1 setup_slack_ns=0.007814
+     hold_slack_ns=0.007138 timed_endpoints=19932 exceptions=3 excepted_endpoints=1
+   SIGNOFF PASS gre_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The first run on the same build failed only slack, electrical and rtl, each
+because its pending row (setup, hold, slew, registers) no longer had anything
+under it; the rows were removed and the run repeated. The sign-off took about
+11 minutes, most of it the register match (rtl, 642 s) and IR (399 s).
+
+==================  ============================  =========================
+figure              last tile sign-off (run 2)    this run
+==================  ============================  =========================
+setup at SS         -32.1 ps on 24 endpoints      +7.8 ps
+hold at FF          -17.4 ps                      +7.1 ps
+slew                18 to 23 pins over 320 ps     met
+register match      640 registers                 met
+cell area           8,339.8 um2                   8,260.5 um2
+die area            14,631 um2                    14,631 um2
+verdict             SIGNOFF FAIL                  SIGNOFF PASS
+==================  ============================  =========================

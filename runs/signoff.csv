@@ -1,16 +1,16 @@
 name,figure,value
-gre_tile,cell_area_um2,8339.8
+gre_tile,cell_area_um2,8260.47
 gre_tile,core_area_um2,14566
 gre_tile,die_area_um2,14631.3
-gre_tile,excepted_endpoints,0
-gre_tile,exceptions,2
-gre_tile,hold_slack_ns,-0.017356
+gre_tile,excepted_endpoints,1
+gre_tile,exceptions,3
+gre_tile,hold_slack_ns,0.007138
 gre_tile,period_ns,1
-gre_tile,power_mw,23.7431
-gre_tile,setup_slack_ns,-0.032145
-gre_tile,synth_cells,65362
-gre_tile,timed_endpoints,19926
-gre_tile,wire_length_um,296339
+gre_tile,power_mw,24.6062
+gre_tile,setup_slack_ns,0.007814
+gre_tile,synth_cells,64086
+gre_tile,timed_endpoints,19932
+gre_tile,wire_length_um,293380
 gre_top,bench_cycles_per_user,38
 gre_top,bench_cycles_per_user_small,34.8
 gre_top,cell_area_um2,4149.25
