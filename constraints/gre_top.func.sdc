@@ -68,6 +68,12 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# each tile gates its reset stage's output with rst_in_n, so a falling rst_in_n passes to rst_out_n at once, as the
+# next tile's asynchronous clear; a rising rst_in_n cannot pass, because the stage stays cleared until the clock
+# edge after the rise (tile bench, reset checks: rst_out_n is rst_in_n of this and of the last cycle). The tile's
+# timing model keeps the arc that the tile's own constraints declare false, so the top declares it again
+set_false_path -through [get_pins {g_row*.g_col*.u_tile/rst_in_n}] -through [get_pins {g_row*.g_col*.u_tile/rst_out_n}]
+
 # clk and pclk are asynchronous; the handshake holds data steady for the bound of one core cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

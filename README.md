@@ -18,7 +18,7 @@ What is open: the last full sign-off run of the top (commit `0c0357c`, `runs/gre
 - Each tile's reset stage now clears with the incoming reset and releases on `clk`, gated so that a two-state random start is cleared too. The RTL benches pass from random starts; gatesim has not run on the new netlists.
 - `grp_ready` and `eig_ready` now feed two-entry output stages, which took them from -97.5 and -64.4 ps to met at the top's clock tree.
 - The rows below the SRAMs are removed (IR), the top's synthesis keeps register names (609 mismatches down to 118 next-state differences in `u_dispatch` and `u_sinr_rate`, cause not found), the tile's port-path hold misses are mended in the flow, and an eco stage with fill in its own session now runs in `make signoff`.
-- The top's clock tree on the signed-off tile's views reads -491.5 ps at SS, on the reset chain: the tile's timing model carries the combinational arc from `rst_in_n` to the gated `rst_out_n`, which the tile's constraints declare false (`constraints/gre_tile.func.sdc`), so the top times the chain through four tiles in one cycle. The top's constraints need the same exception through the tile pins; the top has not been built again since.
+- The top's clock tree on the signed-off tile's views reads -491.5 ps at SS, on the reset chain: the tile's timing model carries the combinational arc from `rst_in_n` to the gated `rst_out_n`, which the tile's constraints declare false (`constraints/gre_tile.func.sdc`), so the top times the chain through four tiles in one cycle. The top's constraints now declare the same exception through the tile pins, and the clock tree of the same placed top then reads -56.3 ps; the top has not been routed on the new views.
 
 | target | required | measured | run (commit) |
 | --- | --- | --- | --- |
