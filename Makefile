@@ -30,16 +30,16 @@ all: tile-place top-place
 # tile
 $(tile)/synth.v: $(tile_rtl) flow/platform.tcl flow/gre_tile/setup.tcl flow/gre_tile/synth.tcl
 	mkdir -p $(tile)
-	$(call run,SYNTH_FILES="$(tile_rtl)" SYNTH_INCLUDES="$(call includes,$(TILE_JSON))" $(YOSYS) -c flow/gre_tile/synth.tcl,$(tile)/synth.log)
+	$(call run,BUILD=$(tile) SYNTH_FILES="$(tile_rtl)" SYNTH_INCLUDES="$(call includes,$(TILE_JSON))" $(YOSYS) -c flow/gre_tile/synth.tcl,$(tile)/synth.log)
 
 $(tile)/floorplan.odb: $(tile)/synth.v flow/common.tcl flow/gre_tile/floorplan.tcl flow/gre_tile/pin_order.csv
-	$(call run,$(OPENROAD) flow/gre_tile/floorplan.tcl,$(tile)/floorplan.log)
+	$(call run,BUILD=$(tile) $(OPENROAD) flow/gre_tile/floorplan.tcl,$(tile)/floorplan.log)
 
 $(tile)/pdn.odb: $(tile)/floorplan.odb flow/gre_tile/pdn.tcl
-	$(call run,$(OPENROAD) flow/gre_tile/pdn.tcl,$(tile)/pdn.log)
+	$(call run,BUILD=$(tile) $(OPENROAD) flow/gre_tile/pdn.tcl,$(tile)/pdn.log)
 
 $(tile)/place.odb: $(tile)/pdn.odb flow/gre_tile/place.tcl constraints/gre_tile.func.sdc
-	$(call run,$(OPENROAD) flow/gre_tile/place.tcl,$(tile)/place.log)
+	$(call run,BUILD=$(tile) $(OPENROAD) flow/gre_tile/place.tcl,$(tile)/place.log)
 	grep -E '^(global_place|place):' $(tile)/place.log
 
 # global placement alone, for ci
@@ -87,16 +87,16 @@ tile-eco: $(tile)/eco.odb
 # top
 $(top)/synth.v: $(top_rtl) flow/platform.tcl flow/gre_top/setup.tcl flow/gre_top/synth.tcl
 	mkdir -p $(top)
-	$(call run,SYNTH_FILES="$(top_rtl)" SYNTH_INCLUDES="$(call includes,$(TOP_JSON))" $(YOSYS) -c flow/gre_top/synth.tcl,$(top)/synth.log)
+	$(call run,BUILD=$(top) SYNTH_FILES="$(top_rtl)" SYNTH_INCLUDES="$(call includes,$(TOP_JSON))" $(YOSYS) -c flow/gre_top/synth.tcl,$(top)/synth.log)
 
 $(top)/floorplan.odb: $(top)/synth.v $(tile)/views/gre_tile.lef $(tile)/views/gre_tile_slow.lib flow/common.tcl flow/gre_top/floorplan.tcl
-	$(call run,$(OPENROAD) flow/gre_top/floorplan.tcl,$(top)/floorplan.log)
+	$(call run,BUILD=$(top) $(OPENROAD) flow/gre_top/floorplan.tcl,$(top)/floorplan.log)
 
 $(top)/pdn.odb: $(top)/floorplan.odb flow/gre_top/pdn.tcl
-	$(call run,$(OPENROAD) flow/gre_top/pdn.tcl,$(top)/pdn.log)
+	$(call run,BUILD=$(top) $(OPENROAD) flow/gre_top/pdn.tcl,$(top)/pdn.log)
 
 $(top)/place.odb: $(top)/pdn.odb flow/gre_top/place.tcl constraints/gre_top.func.sdc
-	$(call run,$(OPENROAD) flow/gre_top/place.tcl,$(top)/place.log)
+	$(call run,BUILD=$(top) $(OPENROAD) flow/gre_top/place.tcl,$(top)/place.log)
 	grep -E '^(global_place|place):' $(top)/place.log
 
 top-place: $(top)/place.odb

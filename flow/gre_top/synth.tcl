@@ -33,8 +33,9 @@ yosys proc
 yosys memory_collect
 yosys memory_map
 
-# registers that load the same value on the same enable would be merged into one and lose their rtl names
-foreach register {u_dispatch.user_batch u_dispatch.end_batch u_eig_egress.slot_free u_eig_egress.user_taken} {
+# registers that load the same value on the same enable would be merged into one and lose their rtl names;
+# column and last_column agree only in bit 0, where their reset values match, so that bit alone would merge
+foreach register {u_dispatch.user_batch u_dispatch.end_batch u_dispatch.column u_dispatch.last_column u_eig_egress.slot_free u_eig_egress.user_taken} {
   setattr -set keep 1 w:$register %ci1 c:* %i
 }
 
