@@ -123,9 +123,9 @@ top-checks: $(top)/place.odb
 expect_fail = if $(1) > $(2) 2>&1; then echo "$(2): passed a bad input"; exit 1; fi; grep -q '$(3)' $(2) || { tail -5 $(2); exit 1; }; grep -m1 '$(3)' $(2)
 case_place = $(call check_place,gre_tile,$(tile)/pdn.odb)
 place_cases = case-unmatched case-unconstrained case-macro case-supply
-.PHONY: $(place_cases) case-floorplan case-utilization case-pins case-pins-top
+.PHONY: $(place_cases) case-floorplan case-scan-pins case-utilization case-pins case-pins-top
 
-check-cases: $(place_cases) case-floorplan case-utilization case-pins case-pins-top
+check-cases: $(place_cases) case-floorplan case-scan-pins case-utilization case-pins case-pins-top
 
 case-unmatched: $(tile)/pdn.odb
 	$(call expect_fail,SDC=tests/cases/gre_tile_unmatched.sdc $(case_place),$(tile)/case_unmatched.log,match nothing)
@@ -142,6 +142,10 @@ case-supply: $(tile)/pdn.odb
 case-floorplan:
 	mkdir -p $(tile)
 	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py gre_top tests/cases/top_sram_turned.def --lef tests/cases/gre_tile_small.lef,$(tile)/case_floorplan.log,is turned)
+
+case-scan-pins:
+	mkdir -p $(top)
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py gre_top tests/cases/top_scan_pin_far.def --lef tests/cases/gre_tile_small.lef,$(top)/case_scan_pins.log,at x = 100.044 um is not under tile column 0)
 
 case-utilization:
 	mkdir -p $(tile)

@@ -42,6 +42,8 @@ TOP = {
     "max_layer": "M7",
     "srams": 4,
     "south_groups": ("cov_", "apb_|clk$|rst_n$|pclk$|presetn$|scan_", "grp_", "eig_"),
+    # scan ports of the tile chains, two in and two out a column, stand under their column's row 0 tile
+    "chain_scan": r"scan_(in|out)\[(\d+)\]$",
 }
 
 
@@ -307,7 +309,15 @@ def check_top(design, masters, args, failures):
     last_group = -1
     south = sorted((pin["x"], name) for name, pin in design["pins"].items()
                    if pin["x"] is not None and pin["use"] == "SIGNAL" and edge_of(pin, design["die"]) == "south")
+    row0 = {col: tile for (row, col), tile in tiles.items() if row == 0}
     for x, name in south:
+        chain = re.match(TOP["chain_scan"], name)
+        if chain and int(chain.group(2)) < 2 * len(row0):
+            column = int(chain.group(2)) // 2
+            _, tile_x, _, _, tile_width, _ = row0[column]
+            if not tile_x <= x <= tile_x + tile_width:
+                failures.append("scan pin %s at x = %.3f um is not under tile column %d" % (name, x, column))
+            continue
         group = next((index for index, pattern in enumerate(TOP["south_groups"]) if re.match(pattern, name)), None)
         if group is None:
             failures.append("pin %s should not be on the south edge" % name)

@@ -190,6 +190,16 @@ The middle column is split between the two middle groups in proportion to
 their pin counts. Each pass-through pin on M6 sits at the height of the tile pin
 that it feeds or that feeds it.
 
+The scan ports of the six tile chains (``scan_in[5:0]`` and ``scan_out[5:0]``)
+are placed before the groups, each on the free track nearest the ``scan_up_in``
+or ``scan_dn_out`` pin of its column's row 0 tile. A tile chain has no top
+register, so its port feeds a tile input pin directly, and that pin's setup in
+the tile view is about 140 ps at SS. With the pins in the middle group the wire
+to the east column took about 190 ps, and ``scan_in[4]`` missed its 500 ps
+``func`` budget by 50.2 ps at the first clock tree on the signed-off tile's
+views (build of commit 96de837). ``scripts/check_floorplan.py`` leaves these pins out of the
+group order and checks that each lies under its tile column.
+
 Power grid
 ----------
 

@@ -170,6 +170,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# each tile chain's scan pins sit on the free track nearest the chain pins of its column's row 0 tile. From
+# the middle of the strip the scan_in wire to the east column took about 190 ps at SS, more than the
+# 500 ps budget leaves for a tile input pin in func
+set tracks [free_tracks 0.012 0.048 $die_width $m5_keepouts 1.0]
+set chain_tracks {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set tile [$iterm getInst]
+    if {[[$tile getMaster] getName] ne "gre_tile"} continue
+    if {![regexp {^scan_up_in\[(\d)\]$} [[$iterm getMTerm] getName] -> index]} {
+      error "scan_in\[$bit\] reaches [$tile getName]/[[$iterm getMTerm] getName], not a chain input"
+    }
+    foreach {name pin} [list "scan_in\[$bit\]" $iterm "scan_out\[$bit\]" [$tile findITerm "scan_dn_out\[$index\]"]] {
+      set box [$pin getBBox]
+      set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set nearest ""
+      foreach track $tracks {
+        if {$track ni $chain_tracks && ($nearest eq "" || abs($track - $pin_x) < abs($nearest - $pin_x))} {
+          set nearest $track
+        }
+      }
+      place_edge_pin $name south $nearest M5 0.024 0.192
+      lappend chain_tracks $nearest
+      lappend placed $name
+    }
+  }
+}
+if {[llength $chain_tracks] != 4 * $cols} {
+  error "[llength $chain_tracks] tile chain scan pins placed, not [expr {4 * $cols}]"
+}
+
 # south pins in groups, each group spread over its own span
 set names {}
 foreach bterm [$block getBTerms] {
@@ -191,12 +223,11 @@ foreach patterns $south_groups {
 set middle [expr {[llength [lindex $groups 1]] + [llength [lindex $groups 2]]}]
 set split [expr {$column_x0 + ($column_x1 - $column_x0) * [llength [lindex $groups 1]] / double($middle)}]
 set spans [list [list 1.0 $west_end] [list $column_x0 $split] [list $split $column_x1] [list $east_start [expr {$die_width - 1.0}]]]
-set tracks [free_tracks 0.012 0.048 $die_width $m5_keepouts 1.0]
 foreach group $groups span $spans {
   lassign $span low high
   set span_tracks {}
   foreach track $tracks {
-    if {$track > $low && $track < $high} {
+    if {$track > $low && $track < $high && $track ni $chain_tracks} {
       lappend span_tracks $track
     }
   }
