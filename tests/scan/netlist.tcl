@@ -5,4 +5,5 @@ read_db $::env(ODB)
 if {[info exists ::env(PATCH)] && $::env(PATCH) ne ""} {
   source $::env(PATCH)
 }
-write_verilog $::env(NETLIST)
+# fillers and decaps have no behaviour to simulate
+write_verilog -remove_cells $fill_cells $::env(NETLIST)
