@@ -46,6 +46,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_outputs]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# the tile's arc from rst_in_n to its gated rst_out_n, declared false as in func (reason there)
+set_false_path -through [get_pins {g_row*.g_col*.u_tile/rst_in_n}] -through [get_pins {g_row*.g_col*.u_tile/rst_out_n}]
+
 # clk and pclk are asynchronous; the handshake holds data steady for the bound of one core cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

@@ -164,9 +164,9 @@ When ``rst_n`` falls, the strip's reset synchronizer clears at once, and so
 does the reset stage of each tile, a one-flop synchronizer that clears with
 the reset of the tile below it. Every tile therefore enters reset at the same
 ``clk`` edge as the strip. On release the strip leaves reset two ``clk`` cycles
-after ``rst_n`` rises, and the tiles follow one cycle per row. The builds named
-above predate this reset stage. In them a tile's stage is a plain scan
-register, so tile row k enters and leaves reset k + 1 cycles after the strip.
+after ``rst_n`` rises, and the tiles follow one cycle per row. ``eig_last`` is
+unknown after reset until the first eigenmode word leaves, while ``eig_valid``
+is low (a listed four-state miss).
 
 .. list-table:: Release of ``rst_n``, in ``clk`` cycles after it rises
    :header-rows: 1
@@ -255,7 +255,7 @@ pin resets the strip and clears the reset stage of every tile directly. Every
 flop of a chain is an ``SDFH``, whose only output is inverted, so a chain of
 odd length returns its input inverted.
 
-.. list-table:: Chains (``scan_chains.txt`` of ``build/gre_top`` and ``build/tile_run2``)
+.. list-table:: Chains (``scan_chains.txt`` of the fifth top and the fourth tile)
    :header-rows: 1
 
    * - chain
@@ -268,28 +268,28 @@ odd length returns its input inverted.
      - tile segments ``up0`` and ``dn0`` of the four tiles in column 0, 1 or 2
    * - 1, 3, 5
      - ``clk``
-     - 9,700
+     - 9,704
      - tile segments ``up1`` and ``dn1`` of the four tiles in column 0, 1 or 2
    * - 6
      - ``clk``
-     - 2,258
+     - 2,422
      - strip core registers, west half
    * - 7
      - ``clk``
-     - 2,259 (inverts)
+     - 2,422
      - strip core registers, east half
    * - 8
      - ``pclk``
-     - 69 (inverts)
+     - 67 (inverts)
      - strip APB registers
 
-The tile segments hold 1,212 flops each, and ``dn1`` holds 1,213. Every chain
-shifts 256 bits through in the shift simulation, the tile's four on its
-stitched netlist (``make scan-sim-tile``) and the top's nine on the clock-tree
-netlists of both levels (``make SCAN_STAGE=cts scan-sim-top``). The six flops of
-the APB block's synchronizers are scan flops outside every chain. The release
-build leaves each tile's reset stage out of the chains, so its chain report
-gives the final lengths.
+The tile segments ``up0`` and ``dn0`` hold 1,212 flops each, and ``up1`` and
+``dn1`` 1,213. The reset stage of each tile is outside the chains. The six
+flops of the APB block's synchronizers are scan flops outside every chain. The
+ports ``scan_in[5:0]`` and ``scan_out[5:0]`` stand under the chain pins of
+their column's row 0 tile, and the strip's chains have their pins beside the
+APB pins. ``make SCAN_STAGE=finish scan-sim-tile`` shifts 256 bits through
+each of the tile's four chains on the finished tile's netlist.
 
 Power
 -----

@@ -20,13 +20,13 @@ foreach corner $corners {
 }
 report_stage eco_start
 
-# fixed cells stay where they are; only new and resized cells move
+# placed cells stay where they are; only new and resized cells move
 set fixed {}
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
+    dict set fixed [$inst getName] 1
   }
 }
 global_route -start_incremental
@@ -41,13 +41,21 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set mended [mend_hold $eco_hold_margin HB1xp67_ASAP7_75t_L 40 5]
 puts "eco: $mended delay cells in front of registers"
 set_dont_use $hold_cells
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
+
+# a resized cell can grow into its neighbour, so only cells that kept their master are locked
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $fixed $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $fixed {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 
 # nets of new, resized or moved cells are routed again

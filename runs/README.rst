@@ -51,4 +51,12 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_3`         top    detailed route   -          -           -       0         8,582  4,881 um2   -
 :doc:`gre_tile_route_4`        tile   detailed route   0.0        0.0         -       0         0      8,313 um2   57.3%
 :doc:`gre_tile_route_4`        tile   sign-off         7.8        0.0         7.1     0         0      8,313 um2   57.3%
+:doc:`gre_top_route_4`         top    clock tree       -50.2      -204.2      -       -         -      4,848 um2   -
+:doc:`gre_top_route_4`         top    global route     -72.2      -3,387.7    -216.7  0         -      4,869 um2   -
+:doc:`gre_top_route_4`         top    detailed route   -          -           -       0         0      4,869 um2   -
+:doc:`gre_top_route_5`         top    placement        0.0        0.0         -       -         -      4,600 um2   50.0%
+:doc:`gre_top_route_5`         top    clock tree       0.0        0.0         -       -         -      4,879 um2   -
+:doc:`gre_top_route_5`         top    global route     -43.3      -414.3      -262.6  0         -      4,904 um2   -
+:doc:`gre_top_route_5`         top    routed, eco      0.0        0.0         5.3     0         0      4,939 um2   51.6%
+:doc:`gre_top_route_5`         top    sign-off         -20.5      -325.2      5.3     0         0      4,939 um2   51.6%
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -113,7 +113,7 @@ if {[dict size $sources] != 2 || !$joined_pins} {
 
 # libraries and netlists
 suppress_msg 1212
-foreach lib [concat [cell_libs L $corner] [list $sram_lib]] {
+foreach lib [concat [cell_libs {L SL} $corner] [list $sram_lib]] {
   read_liberty $lib
 }
 set dropped [strip_physical $tile_netlist $out/gre_tile.v]
