@@ -7,12 +7,17 @@ of three above a control strip, and the SoC instantiates it once per 100 MHz
 carrier. The ports and their behaviour are specified in :doc:`interface`, and
 the floorplan, clocking and constraints in :doc:`plan`.
 
-The figures in these notes come from the routed top of the run record
-*gre_top, routed* (build ``build/gre_top``) and the tile it was built on, the
-run record *gre_tile, second route* (build ``build/tile_run2``), with views
-written from those builds by ``make handoff``. Each table names its source.
-Neither build is signed off, and the final figures will come from the release
-build.
+The figures in these notes come from two builds, and each table names its
+source. The scan chains, the port misses and the IR drop come from the fifth
+top (run record *gre_top, fifth route*) on the signed-off tile (*gre_tile,
+fourth route*). The pin table, the clock arrivals and the Liberty read-back come
+from the earlier routed top of the run record *gre_top, routed* and its tile
+(*gre_tile, second route*), with views written by ``make handoff``, because
+``make handoff`` has not run on the fifth top. That top has the same outline,
+pins and orientation rules, except that the tile chains' scan ports now stand
+under their columns, and a lower clock latency (a register mean of 419.2 ps at
+SS against 807.5 ps). Neither build is signed off, and the final figures will
+come from the release build.
 
 Connections
 -----------
@@ -225,11 +230,12 @@ ports                                                      clock      ``func``  
 inside the block. The scan ports carry no data in ``func``, and their 500 ps
 only keeps the chain ends timed there.
 
-In the sign-off of *gre_top, routed* the covariance inputs miss their budget
-by up to 51.7 ps at SS (83 endpoints, ``cov_valid`` the worst) and
-``scan_out[5]`` misses by 6.8 ps, and the flat timing of that run misses by
-7.4 ps from ``pt_in`` into the top row's west tile. These misses stand in the
-sign-off's pending list.
+In the sign-off of the fifth top (run record *gre_top, fifth route*) the
+covariance inputs miss their budget by up to 20.5 ps at SS (25 endpoints,
+``cov_valid`` into the input stage's spare registers), and 35 port registers of
+that stage are clocked up to 54.5 ps after the mean against the 50 ps that the
+budgets allow. Every other port budget is met in both modes. These misses stand
+in the sign-off's pending list.
 
 Pass-through and throughput
 ---------------------------
@@ -315,18 +321,18 @@ their drops add: 0.5% inside the tile, fed where the top's M7 straps land on
 the tile's M6 straps, and 2.5% at the top, fed from the bumps. Each SRAM is
 taken as 6 mW.
 
-=========  ========  ============================================  ==============================
-level      share     measured                                      source
-=========  ========  ============================================  ==============================
-tile       0.5%      0.25% (1.7 mV at 23.7 mW)                     sign-off of *gre_tile, second
-                                                                   route*
-top        2.5%      3.44% (24.1 mV at 329 mW), 13 cells in the    sign-off of *gre_top, routed*
-                     bottom row under ``g_cov_ram[1]``; the rest
-                     of the top is below 2.5%
-=========  ========  ============================================  ==============================
+=========  ========  =============================================  ==============================
+level      share     measured                                       source
+=========  ========  =============================================  ==============================
+tile       0.5%      ``VDD`` 0.23% (1.61 mV), ``VSS`` 0.21%          sign-off of *gre_tile, fourth
+                     (1.47 mV), at 24.6 mW                          route*
+top        2.5%      ``VDD`` 0.77% (5.4 mV), ``VSS`` 1.09%           sign-off of *gre_top, fifth
+                     (7.64 mV), at 339.6 mW, worst at the           route*
+                     eigenvector SRAMs
+=========  ========  =============================================  ==============================
 
-The top misses its share, and the sum of the two drops is 3.69% against the
-3% limit. The miss stands in the pending list.
+Both levels meet their shares, and the sum of the two drops is at most 1.3%
+against the 3% limit.
 
 Software
 --------

@@ -83,6 +83,8 @@ def main():
         box = (x, y, x + width, y + size_y)
         if kind == "BLOCK":
             macros.append((box, SRAM if master.startswith("fakeram") else TILE))
+        elif master.startswith(("FILLER", "DECAP")):
+            continue
         else:
             fill(box, TAP if master.startswith("TAPCELL") else CELL)
     for box, colour in macros:

@@ -124,3 +124,29 @@ check-utilization top-checks``):
    pin alignment checks passed: 541 pins
 
 The routed strip is at 51.63%, within one point of its 52% target.
+
+Flat timing and skew
+--------------------
+
+``make flat-timing clock-skew`` on this top and the signed-off tile, every
+crossing net joined at its tile pin (3,763 nets at 6,261 tile pins), first
+failed to link, because the tile now uses SLVT cells and the script read only
+the LVT libraries. With both read:
+
+.. code-block:: text
+
+   flat timing func SS: FAIL (top-to-tile south row 0 setup misses at 1 endpoints), 604 s
+   top-to-tile south row 0    setup   513   1   -5.1   g_row[0].g_col[2].u_tile/u_chain.u_north.data[34]$_DFF_P_/SI
+   top-to-tile west row 0     setup   130   0   72.7
+   top-to-tile west row 3     setup   130   0   61.2
+   flat timing func FF: PASS, 637 s
+   flat timing shift SS: PASS, 600 s
+   flat timing shift FF: PASS, 547 s
+   late arrivals: 400.6 to 503.7 ps, spread 103.1 ps against 100 ps
+     last: u_cov_ingress.u_input_stage.spare_data[110]$_DFFE_PP_/CLK
+   clock skew FF: PASS, 339 s
+
+The west pass-through, which missed by 10.4 ps on the second top, now meets
+by 59.3 ps or more. The one flat miss is the scan input of the east column in
+``func``, 5.1 ps short where the top's own timing on the tile view met it. The
+late end of the spread is the covariance input stage of the port-skew miss.

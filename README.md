@@ -20,14 +20,14 @@ The top: the fifth top (`runs/gre_top_route_5.rst`, commit `1506a73`) is the fir
 - `M6.W.3` on four vertical M6 jogs of the clock spine, whose wide-wire rule doubles the M6 width;
 - the reset chain in `shift` (-595.7 ps), whose exception the shift constraints lacked; with the exception now added, a timing-only run on the same top passes every shift item.
 
-The own checks on this build: hold-buffer share (6.09% over the array), SLVT share (1.23%), utilization (tile 57.07%, strip 51.63%), floorplan and pin alignment, and the scan shift of all nine top chains and four tile chains pass. The four-state simulation fails on `eig_last`, which the output stage leaves unknown after reset while `eig_valid` is low. The flat timing and skew of this build are in `signoff/pending` with their figures.
+The own checks on this build: hold-buffer share (6.09% over the array), SLVT share (1.23%), utilization (tile 57.07%, strip 51.63%), floorplan and pin alignment, and the scan shift of all nine top chains and four tile chains pass. The four-state simulation fails on `eig_last`, which the output stage leaves unknown after reset while `eig_valid` is low. The flat timing of the array misses by 5.1 ps on one scan input in `func` at SS and meets every other group in both modes and corners, and the late clock spread at SS is 103.1 ps against 100 ps, both on the paths of the port rows.
 
 | target | required | measured | run (commit) |
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +7.8 ps at sign-off; top -20.5 ps in func on 25 endpoints (`cov_valid`) at its last sign-off, shift met once its constraints carry the reset-chain exception | `runs/gre_tile_route_4.rst` (2d68d00); `runs/gre_top_route_5.rst` (1506a73) |
 | hold at FF | met | tile +7.1 ps, top +5.3 ps at sign-off | same |
-| flat timing of the array | met at SS and FF, func and shift | joined at every tile pin, on the second top: func SS top-to-tile -36.7 ps (2 endpoints) and -10.4 ps (west row 3), tile-to-top -2.6 ps, tile-to-tile met; func FF hold +8.2 ps; shift met | `make flat-timing`, `doc/flat_timing.rst` (494b16c) |
-| skew across tiles and top | 100 ps | second top, joined parasitics: SS late 109.9 ps, early 98.5 ps; FF 76.9 and 66.4 ps; third top's clock tree: tile pins within 25 ps after padding | `make clock-skew` (494b16c); `runs/gre_top_cts_3.rst` |
+| flat timing of the array | met at SS and FF, func and shift | joined at every tile pin, on the fifth top: func SS -5.1 ps on 1 endpoint (`scan_in[4]` into the east row 0 tile's scan input), every other group met, west pass-through by 59.3 ps or more; func FF hold met; shift met at SS and FF | `make flat-timing` (a7dae26), `runs/gre_top_route_5.rst` |
+| skew across tiles and top | 100 ps | fifth top, joined parasitics: SS late 103.1 ps, early 93.2 ps, the late end on the covariance input stage; FF 78.5 and 69.6 ps | `make clock-skew` (a7dae26) |
 | hold buffers | under 8% of cell area | tile 6.26%, top 2.20%, 6.09% over the array | `make check-hold-share` on the fifth top (1506a73) |
 | SLVT cells | at most 28% | tile 1.27%, top 0.12%, 1.23% over the array | `make check-vt-share` on the fifth top (1506a73) |
 | utilization | tile 58 +- 1%, strip 52 +- 1% | tile 57.07%, strip 51.63%, routed | `make check-utilization` on the fifth top (1506a73) |
