@@ -98,8 +98,9 @@ of 42 items), and only the functional miss on ``cov_valid`` remains.
 Tie net. ``_48104_`` and the 23 other pins are the buffers of the reserved
 ``grp_data`` bits and other constant inputs, all on one ``TIELO`` net with 219
 loads (``hilomap -singleton`` in the top's synthesis). The functional mode does
-not report it, since the net is constant there. One tie cell per load, or a
-repair of the tie fanout after placement, removes it. It needs a new top run.
+not report it, since the net is constant there. The top's synthesis now maps
+one tie cell per constant pin, which gives 227 ``TIELO`` cells on the same RTL.
+No top has been placed and routed with it yet.
 
 Covariance port. ``cov_valid`` reaches the spare registers of the input stage
 20.5 ps late at SS, and those registers are clocked up to 54.5 ps after the

@@ -65,7 +65,9 @@ abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+# one tie cell per constant pin: a single TIELO drove 219 loads and broke the slew limit in shift, where the
+# net is not held constant
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 tee -o $build/synth_stat.txt stat {*}$liberty_args
