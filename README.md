@@ -16,7 +16,7 @@ The top: the fifth top (`runs/gre_top_route_5.rst`, commit `1506a73`) is the fir
 
 - one cell that the eco stage upsized in place and then locked, so that it overlaps its neighbour, which also gives one M1 short (routing, LVS) and three DRC rules at the same spot; `flow/eco.tcl` now locks only the cells that kept their master;
 - `cov_valid` into the covariance input stage, -20.5 ps at SS on 25 endpoints, and that stage's port registers clocked 54.5 ps after the register mean against 50 ps;
-- 24 pins on one tie-low net with 219 loads, over the slew limit in `shift` (worst 791 ps);
+- 24 pins on one tie-low net with 219 loads, over the slew limit in `shift` (worst 791 ps); the top's synthesis now maps one tie cell per constant pin;
 - `M6.W.3` on four vertical M6 jogs of the clock spine, whose wide-wire rule doubles the M6 width;
 - the reset chain in `shift` (-595.7 ps), whose exception the shift constraints lacked; with the exception now added, a timing-only run on the same top passes every shift item.
 
