@@ -89,7 +89,7 @@ Clocks and reset
 
 Each tile has its own clock tree from its ``clk`` pin, built by the tree builder from SLVT buffers. The top's registers get their tree from the tree builder too, with the tile and SRAM clock pins taken off the clock net while it runs, because the builder would put them on one tree with the clock gates.
 
-The twelve tile clock pins get a tree of their own, built by the flow (``flow/gre_top/cts.tcl``). A root buffer beside the ``clk`` port drives a spine of wide M7 that runs up over the middle tile column. The spine has a buffer in each horizontal channel, the only places between the strip and the top row where cells can stand. Each spine buffer drives the next one and its row's driver, whose wide M6 wire runs along the channel to the three clock pins of the row. The top row is reached through the most spine stages, so each lower row gets delay buffers in front of its driver until its pins are reached at the top row's time. These nets carry the non-default rule ``clock_trunk`` (twice the width and twice the spacing on M6 and M7). After global routing their guides are drawn again on M6 and M7 only, with a stack of vias at each pin, so that detailed routing keeps them there. The register tree's nets are routed on M4 to M7 by the global router.
+The twelve tile clock pins get a tree of their own, built by the flow (``flow/gre_top/cts.tcl``). A root buffer beside the ``clk`` port drives a spine of wide M7 that runs up over the middle tile column. The spine has a buffer in each horizontal channel, the only places between the strip and the top row where cells can stand. Each spine buffer drives the next one and its row's driver, whose wide M6 wire runs along the channel to the three clock pins of the row. The top row is reached through the most spine stages, so each lower row gets delay buffers in front of its driver until its pins are reached at the top row's time. These nets carry the non-default rule ``clock_trunk`` (three times the minimum width and twice the minimum spacing on M6 and M7; an even multiple of the width across a layer's direction breaks the deck's M6.W.3 and M7.W.3, which jogs of the first, doubled width did in the fifth top). After global routing their guides are drawn again on M6 and M7 only, with a stack of vias at each pin, so that detailed routing keeps them there. The register tree's nets are routed on M4 to M7 by the global router.
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +98,11 @@ The twelve tile clock pins get a tree of their own, built by the flow (``flow/gr
      - value at SS
      - reason
    * - trunk wire
-     - M6 and M7 at 64 nm width, about 6.3 ohm/um and 0.17 fF/um
-     - half the resistance of a minimum-width M7 wire (12.5 ohm/um), for little more capacitance
+     - M6 and M7 at 96 nm width, about 4.2 ohm/um and 0.19 fF/um
+     - a third of the resistance of a minimum-width M7 wire (12.5 ohm/um), for little more capacitance; the width is an odd multiple of the minimum, as the deck requires
    * - stage length
      - 129.6 um, one tile pitch
-     - 0.82 kohm and 22 fF a stage, whose distributed delay (0.38 RC, about 7 ps) is small against the driver's
+     - 0.54 kohm and 25 fF a stage, whose distributed delay (0.38 RC, about 5 ps) is small against the driver's
    * - trunk buffer
      - ``BUFx16f`` SLVT, about 40 ps a stage with its wire
      - a repeater between two channels would have to stand over a tile, and it would add about 25 ps of its own to save a few ps of wire delay, so one buffer a channel is the spacing. A larger buffer loads the stage before it with more than it gains
@@ -110,7 +110,7 @@ The twelve tile clock pins get a tree of their own, built by the flow (``flow/gr
      - ``BUFx4`` LVT, about 28 ps
      - lower rows lag the top row by three, two and one spine stage
 
-The spine's four stages put the top row's pins about 290 ps after the port at SS, and the register tree of the strip is padded with delay buffers until its registers lie within the skew allowance of the latest register. With the tiles' insertion delay of about 170 ps, the registers of the whole block sit at about 475 ps on average at SS, against about 910 ps with the first distribution, which was a string of small repeaters of at most 60 um. The 5% derates then cost a port path about 45 ps instead of about 90.
+The spine's four stages put the top row's pins about 290 ps after the port at SS, and the register tree of the strip is padded with delay buffers until its registers lie within the skew allowance (20 ps) of the latest register. While the strip is padded, its clock nets are estimated as M5 wires, as the register tree is routed on M4 to M7, and the tile trunk counts as one sink at its root's input, with the trunk's mean delay to the tile pins (read on its own wide wires) and the tiles' insertion delay. Delay buffers therefore go in front of the trunk's root and never between the tiles of a row. In the fifth top the trunk's wire values were applied to every clock net while the strip was padded, so a 150 um wire of the register tree read about 50 ps early, and the covariance input stage behind it was clocked 54.5 ps after the register mean at sign-off, against the 50 ps that the port budgets allow; padding that reached into a row also put the middle tile of each row about 40 ps after its neighbours. With the tiles' insertion delay of about 170 ps, the registers of the whole block sit at about 475 ps on average at SS, against about 910 ps with the first distribution, which was a string of small repeaters of at most 60 um. The 5% derates then cost a port path about 45 ps instead of about 90.
 
 The SRAM clock pins lead the register mean. Their inputs need 50 ps of hold at every corner, so the lead is set by the fast corner. A register that writes an SRAM and the SRAM itself part in the upper levels of the strip's tree, and below that point the register's clock path is about N long. At FF, with the 5% derates, the hold slack at an SRAM input is about 1.05 L - 0.1 N + 0.95 t - 58 ps, where L is the lead, t the register's clock-to-output and wire delay (about 30 ps) and 58 ps the SRAM's hold plus the 8 ps of uncertainty. With N about 0.6 x 300 ps at FF, a lead of about 50 ps at FF holds without hold buffers, and the clock tree's delays at FF are about 0.6 of those at SS, so the lead is set to 90 ps at SS. The SRAM's own timing has a typical view only and carries a 10% derate. The lead adds about 95 ps to the setup slack of its read paths at SS, and its write inputs lose it from their setup slack. The lead also takes 0.95 L from the hold slack of the read paths, which therefore need the SRAM's clock-to-output at 0.9 of its typical value plus the wire to exceed about 80 ps plus the capturing register's hold at FF. The SRAM clock pins are a scheduled offset, outside the 100 ps skew target of the registers. The skew target across tiles and top is 100 ps.
 
@@ -142,3 +142,5 @@ The RTL of both levels is frozen at commit ``cdd87a0``, whose tile changes were 
 The tile's reset stage has changed since the freeze. The gate-level simulation report of the top's sign-off showed all 24 runs stopped at the first clock edge, on the ``done_held`` assertion of ``eig_sort``. Each tile took its reset from a plain register of the reset chain, so from a random start a tile ran without reset for up to four cycles. The stage is now a one-flop ``rst_sync`` with asynchronous clear, as described in the section Reset of Column chain. ``rst_sync`` gained the parameter ``STAGES`` for it. The stage is a non-scan flop, and the tile's scan chains leave it out. The top bench's run from a random start then still stopped at the first edge in six of ten seeds: a stage whose ``rst_in_n`` starts low sees no falling edge in a two-state simulation, so it kept its random value until the first clock edge. The stage's output is therefore gated with ``rst_in_n`` (parameter ``GATE_OUTPUT``), which makes ``rst_in_n`` to ``rst_out_n`` a path without a register (section Tile port budgets).
 
 The group result and eigenmode outputs each gained an output stage, a ``skid_buffer`` between the result unit and the pins (``u_grp_stage`` and ``u_eig_stage`` in ``gre_top``). At the clock tree of the first top built with the new distribution, ``grp_ready`` missed its 450 ps budget by 97.5 ps on 107 endpoints and ``eig_ready`` its 500 ps budget by 64.4 ps, because each ready fanned out through the group table and the egress state. The stages take the ready into a few registers next to the pins, and they add one cycle of latency to each output stream without changing its order or rate.
+
+``eig_last`` has changed since the freeze. The four-state simulation of the RTL (``make check-fourstate``) showed it unknown for all 2,000 cycles after reset: as a bit of ``u_eig_stage``'s data word, which has no reset, it kept its power-up value until the first eigenmode word. The stage's last bit is now an internal signal, and the pin is that bit gated with ``eig_valid``. The four-state simulation then passes, and the top's benches and coverage pass unchanged.

@@ -51,8 +51,10 @@ proc clock_buffer {name master x y input} {
 # tile tree: a spine of wide m7 over the middle tile column with a buffer in each horizontal channel; each
 # spine buffer feeds the next one and its row's driver, whose wide m6 wire in the channel reaches the row's
 # clock pins. rows nearer the strip get delay buffers ahead of their driver until every row's pins are reached
-# at the same time. these nets keep the clock_trunk rule and the clock layers, m6 and m7
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# at the same time. these nets keep the clock_trunk rule and the clock layers, m6 and m7. the rule's width is
+# three times the minimum: the deck forbids an even multiple across the layer's direction (M6.W.3, M7.W.3),
+# which a jog of a wire twice as wide broke in the fifth top
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 # from here clock nets are estimated as the trunk's wide m7; the register tree's leaves are too short to mind
 set_wire_rc -clock -resistance $trunk_wire_r -capacitance $trunk_wire_c
 set trunk_nets {}
@@ -184,6 +186,20 @@ foreach name $trunk_nets {
   }
 }
 
+# the trunk's delay from its root's input to the tile pins, read on its own wide wires. from here clock nets
+# are estimated on m5 again, as the register tree is routed on m4 to m7: under the trunk's rc a 150 um wire of
+# the register tree read about 50 ps early in the fifth top, so the covariance input stage behind it was
+# clocked 54.5 ps after the register mean at sign-off. the trunk then counts as one sink at its root, so
+# that delay buffers go in front of it and never between a row's tiles
+estimate_parasitics -placement
+set trunk_input [[$block findInst tile_clock_root] findITerm A]
+set root_arrival [get_property [sta_pin $trunk_input] arrival_max_rise]
+set trunk_delays [lmap iterm $tile_pins {expr {[get_property [sta_pin $iterm] arrival_max_rise] - $root_arrival}}]
+set trunk_delay [expr {[tcl::mathop::+ {*}$trunk_delays] / [llength $trunk_delays]}]
+puts [format "tile trunk: %.1f to %.1f ps from its root to the tile pins, mean %.1f ps" \
+  [tcl::mathfunc::min {*}$trunk_delays] [tcl::mathfunc::max {*}$trunk_delays] $trunk_delay]
+set_wire_rc -clock -layer M5
+
 # the tiles' registers follow their clock pins by the insertion delay of their view
 proc view_insertion {lib} {
   set channel [open $lib]
@@ -202,17 +218,19 @@ proc view_insertion {lib} {
 set tile_insertion [view_insertion [corner_libs $tile_build/views/gre_tile_ROLE.lib SS]]
 puts [format "tile insertion delay %.1f ps at SS" $tile_insertion]
 
-# register arrival of each sink at SS: registers at their clock pin, tiles at the pin plus the insertion delay
+# register arrival of each sink at SS: registers at their clock pin, the tiles as one sink at the trunk's
+# root, which reaches their registers after the trunk's mean delay and the insertion delay of their view
 proc sink_arrivals {} {
-  global tile_pins tile_insertion
+  global tile_pins tile_insertion trunk_input trunk_delay
   set arrivals {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ni $tile_pins} {
+      dict set arrivals $iterm [get_property $pin arrival_max_rise]
+    }
   }
-  foreach iterm $tile_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    dict set arrivals $iterm [expr {[get_property $pin arrival_max_rise] + $tile_insertion}]
-  }
+  dict set arrivals $trunk_input \
+    [expr {[get_property [sta_pin $trunk_input] arrival_max_rise] + $trunk_delay + $tile_insertion}]
   return $arrivals
 }
 

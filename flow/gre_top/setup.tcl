@@ -67,8 +67,8 @@ set clock_root BUFx12_ASAP7_75t_L
 # tile tree: slvt drivers on wide m6 and m7, sized in the plan's clocking section; its buffers sit this far
 # below the clock pins
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_wire_r 0.0063
-set trunk_wire_c 0.17
+set trunk_wire_r 0.0042
+set trunk_wire_c 0.19
 set leaf_offset 2.0
 set tile_pad_buffer BUFx4_ASAP7_75t_L
 set tile_pad_guess 20
@@ -78,7 +78,7 @@ set pad_buffer BUFx8_ASAP7_75t_L
 set pad_step 20
 set pad_tolerance 10
 set pad_rounds 4
-set skew_allowance 30
+set skew_allowance 20
 # sram clock lead at ss, so that about 55 ps remain at ff (plan, clocking)
 set sram_lead 90
 set sram_wire_delay 0.3

@@ -64,6 +64,7 @@ module gre_top #(
   logic egress_valid;
   logic result_valid_out;
   logic eig_stage_valid;
+  logic eig_stage_last;
   logic grp_stage_valid;
 
   // between the result units and their output stages
@@ -76,6 +77,8 @@ module gre_top #(
 
   assign cov_ready = ingress_ready && core_rst_n;
   assign eig_valid = eig_stage_valid && core_rst_n;
+  // the stage's data word has no reset, so its last bit counts only with the stage's valid
+  assign eig_last = eig_valid && eig_stage_last;
   assign grp_valid = grp_stage_valid && core_rst_n;
   assign apb_pready = apb_ready && apb_rst_n;
 
@@ -356,7 +359,7 @@ module gre_top #(
     .in_data  ({egress_last, egress_data}),
     .out_valid(eig_stage_valid),
     .out_ready(eig_ready),
-    .out_data ({eig_last, eig_data})
+    .out_data ({eig_stage_last, eig_data})
   );
 
   // registers
