@@ -5,8 +5,12 @@ set_thread_count $threads
 suppress_message STA 1212
 # the routed layout before its fill: a database whose fillers were removed keeps an instance name table in
 # which every later filler_placement spends its time (dbInst::create, hasMember), in this session and in any
-# session that reads the database again, so the stage never removes fillers
-load_stage $build/route_unfilled.odb $vts $corners $extra_libs
+# session that reads the database again, so the stage never removes fillers. A second round starts from the
+# first one's unfilled database and the extraction of its layout (ECO_FROM, ECO_SPEF, ECO_OUT)
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_unfilled"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco_unfilled"}]
+load_stage $build/$eco_from.odb $vts $corners $extra_libs
 set ::clock_tree_built 1
 read_constraints $sdc
 source $platform/setRC.tcl
@@ -16,9 +20,109 @@ set_dont_use $dont_use
 # the routed layout as the finish stage extracted it, at both corners; extracting here would drop the
 # router's patches from the database that this stage writes
 foreach corner $corners {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$eco_spef.spef
 }
 report_stage eco_start
+
+# nets to route again besides those of changed cells, and unchanged cells that legalization may move
+set rerouted {}
+set movable {}
+
+# the tile tree's rule keeps the spacing that the technology asks for its width
+set rule_changed 0
+if {[info exists trunk_spacing]} {
+  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  if {$rule ne "NULL"} {
+    foreach name {M6 M7} {
+      set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer $name]]
+      if {$layer_rule ne "NULL" && [$layer_rule getSpacing] < [dbu $trunk_spacing]} {
+        puts "eco: clock_trunk spacing on $name from [um [$layer_rule getSpacing]] to $trunk_spacing um"
+        $layer_rule setSpacing [dbu $trunk_spacing]
+        set rule_changed 1
+      }
+    }
+  }
+}
+
+# a register clock pin whose slew is over the limit at SS, which is what a long leaf wire gives, moves to the
+# nearest leaf of the same clock source that arrives within the skew allowance, or else gets a leaf buffer of
+# its own beside it, fed from its leaf; sign-off's clock-pin limit at TT lies about 10% below SS
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+if {[info exists eco_clock_pin_slew]} {
+  set leaves {}
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isBlock] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend leaves [$net getName] $iterm
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $eco_clock_pin_slew} {
+      lappend slow $iterm
+    }
+  }
+  set moved 0
+  set buffered 0
+  foreach iterm $slow {
+    set net [$iterm getNet]
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    set source [clock_source $net]
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    lassign [$iterm getAvgXY] -> x y
+    set best ""
+    set best_distance 1e9
+    dict for {other -} $leaves {
+      if {$other eq $name} continue
+      set other_net [[ord::get_db_block] findNet $other]
+      set other_driver [$other_net getFirstOutput]
+      lassign [$other_driver getAvgXY] -> ox oy
+      set distance [expr {abs([um $x] - [um $ox]) + abs([um $y] - [um $oy])}]
+      if {$distance >= $best_distance || $distance > $eco_clock_reach} continue
+      set other_arrival [get_property [get_pins [[$other_driver getInst] getName]/Y] arrival_max_rise]
+      if {abs($other_arrival - $arrival) > $skew_allowance || [clock_source $other_net] ne $source} continue
+      set best $other_net
+      set best_distance $distance
+    }
+    set flop [[$iterm getInst] getName]
+    if {$best ne ""} {
+      puts [format "eco: %s from %s to %s, %.1f um from its driver" $flop $name [$best getName] $best_distance]
+      $iterm disconnect
+      $iterm connect $best
+      dict set rerouted $name $net
+      dict set rerouted [$best getName] $best
+      incr moved
+    } else {
+      set buffer eco_clock_[incr buffered]
+      set load [sta::find_pin "$flop/[[$iterm getMTerm] getName]"]
+      insert_buffer -buffer_cell $eco_clock_buffer -load_pins [list $load] -buffer_name $buffer -net_name ${buffer}_clk
+      # the tool appends a number to the names it is given, so the buffer is found as the pin's new driver
+      set inst [[[$iterm getNet] getFirstOutput] getInst]
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      $inst setPlacementStatus PLACED
+      puts "eco: $flop gets [$inst getName] ([[$inst getMaster] getName]) on $name"
+      # the register stays free in legalization, so that its new buffer finds room beside it
+      dict set movable $flop 1
+      dict set movable [$inst getName] 1
+      dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
+      dict set rerouted $name $net
+    }
+  }
+  puts "eco: [llength $slow] register clock pins over [format %.0f $eco_clock_pin_slew] ps at SS, $moved moved to a nearer leaf, $buffered given a buffer"
+}
 
 # placed cells stay where they are; only new and resized cells move
 set fixed {}
@@ -31,6 +135,122 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 repair_design
+
+# slews within a margin of Liberty's limit, read on the extraction: repair_design leaves a net that a mode
+# holds constant (the scan enable in func) and a net that its own estimate finds short enough. A driver of
+# its own overloaded output, or of a load near it, is upsized; a load far from its driver gets a buffer
+# halfway along. Scan controls are released for this, since sign-off checks slews in every mode.
+proc upsized {master} {
+  global dont_use
+  if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem size flavour suffix]} {
+    return ""
+  }
+  foreach bigger [list [expr {$size + 1}] [expr {$size + 2}] [expr {$size * 2}]] {
+    foreach tail [list $flavour f ""] {
+      set name $stem$bigger$tail$suffix
+      if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+if {[info exists eco_slew_limit]} {
+  foreach port $eco_scan_controls {
+    unset_case_analysis [get_ports $port]
+  }
+  set_max_transition $eco_slew_limit [current_design]
+  set text [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set fixes 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] -> dx dy
+    lassign [$iterm getAvgXY] -> x y
+    set distance [expr {abs([um $x] - [um $dx]) + abs([um $y] - [um $dy])}]
+    set inst [$driver getInst]
+    if {$iterm eq $driver || $distance < $eco_slew_reach} {
+      set master [[$inst getMaster] getName]
+      set bigger [upsized $master]
+      if {$bigger eq ""} {
+        puts "eco: $name at $slew ps, no larger cell than $master"
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+      puts "eco: $name at $slew ps, [$inst getName] from $master to $bigger"
+    } else {
+      set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      insert_buffer -buffer_cell $eco_slew_buffer -load_pins [list $load] -buffer_name eco_slew -net_name eco_slew
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      $buffer setLocation [dbu [expr {([um $x] + [um $dx]) / 2}]] [dbu [expr {([um $y] + [um $dy]) / 2}]]
+      $buffer setPlacementStatus PLACED
+      dict set movable [$buffer getName] 1
+      dict set rerouted [$net getName] $net
+      dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
+      puts [format "eco: %s at %s ps, %.1f um from %s, gets %s halfway" $name $slew $distance [$inst getName] [$buffer getName]]
+    }
+    incr fixes
+  }
+  set_max_transition 320 [current_design]
+  foreach port $eco_scan_controls {
+    set_case_analysis 0 [get_ports $port]
+  }
+  puts "eco: $fixes slews over $eco_slew_limit ps mended"
+}
+# hold buffers on the paths from the given input ports, which the clock tree stage put in against its estimate
+# of the tile tree, give way to plain buffers when the whole path holds by more than the given excess without
+# their delay; the hold repair below puts back what the extracted layout needs
+if {[info exists eco_port_hold_inputs]} {
+  set names {}
+  foreach port [get_ports $eco_port_hold_inputs] {
+    set chain {}
+    set delay 0.0
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} break
+      if {[string match HB* $master]} {
+        lappend chain [$inst getName]
+        if {[catch {expr {$delay + [get_property [get_pins [$inst getName]/Y] arrival_min_rise] -
+            [get_property [get_pins [$inst getName]/A] arrival_min_rise]}} delay]} {
+          set delay 1e9
+        }
+      }
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {![llength $chain] || $net eq "NULL"} continue
+    # a path that is not timed, or a chain whose delay cannot be read, keeps its buffers
+    set slack [get_property $port slack_min]
+    if {[catch {expr {$slack - $delay > $eco_port_hold_excess && $slack < 1e6}} keep] || !$keep} continue
+    if {1} {
+      lappend names {*}$chain
+    }
+  }
+  # each becomes a plain buffer in its place, since removing buffers breaks the incremental global route
+  # (GRT-0703) and, given no names, would take out every buffer
+  foreach name $names {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$eco_hold_replacement] 0]
+  }
+  puts "eco: [llength $names] hold buffers on port paths that hold without them become $eco_hold_replacement"
+}
+
 # slvt cells are allowed for the last setup paths
 unset_dont_use $slvt_cells
 set_dont_use [lsearch -all -inline -not -exact $dont_use $slvt_cells]
@@ -46,7 +266,8 @@ set_dont_use $hold_cells
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $fixed $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} {
+  if {[dict exists $fixed $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0] &&
+      ![dict exists $movable $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -72,6 +293,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set changed [dict size $touched]
+dict for {name net} $rerouted {
+  dict set touched $name $net
+}
 
 # the wires of every net within reach of a new, resized or moved cell go too: with only the changed nets free,
 # the router kept shorting a new pin against untouched m2 wires beside it, round after round
@@ -109,9 +333,9 @@ foreach net [dict values $touched] {
 puts "eco: $changed nets of changed cells and [expr {[dict size $touched] - $changed}] nets around them to route again"
 global_route -end_incremental
 # with nothing changed the router would still assign every track again
-if {[dict size $touched]} {
-  detailed_route -output_drc $build/eco.drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
+if {[dict size $touched] || $rule_changed} {
+  detailed_route -output_drc $build/[expr {$eco_out eq "eco_unfilled" ? "eco" : $eco_out}].drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
 }
 
 # the fill is placed by flow/fill.tcl in a session of its own
-write_db $build/eco_unfilled.odb
+write_db $build/$eco_out.odb

@@ -14,12 +14,22 @@ $(top)/eco.odb: $(top)/route.odb flow/eco.tcl flow/fill.tcl
 	grep -E '^(eco_start|eco):' $(top)/eco.log
 	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill.log)
 
-# the top finishes from its eco stage
-$(top)/finish.odb: $(top)/eco.odb flow/gre_top/finish.tcl
+# a second eco round on the first one's extracted layout: slews in every mode, register clock pins on long
+# leaf wires, and the tile tree's spacing; it routes again only when it changed something
+$(top)/eco.spef: $(top)/eco.odb flow/gre_top/extract.tcl
+	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/extract.tcl,$(top)/extract.log)
+
+$(top)/eco2.odb: $(top)/eco.odb $(top)/eco.spef flow/eco.tcl flow/fill.tcl
+	$(call run,LEVEL=gre_top ECO_FROM=eco_unfilled ECO_SPEF=eco ECO_OUT=eco2_unfilled BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl,$(top)/eco2.log)
+	grep -E '^(eco_start|eco):' $(top)/eco2.log
+	$(call run,LEVEL=gre_top FILL_FROM=eco2_unfilled FILL_TO=eco2 BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill2.log)
+
+# the top finishes from its second eco round
+$(top)/finish.odb: $(top)/eco2.odb flow/gre_top/finish.tcl
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/finish.tcl,$(top)/finish.log)
 	grep -E '^finish:' $(top)/finish.log
 
-top-eco: $(top)/eco.odb
+top-eco: $(top)/eco2.odb
 top-cts: $(top)/cts.odb
 top-route: $(top)/route.odb
 top-finish: $(top)/finish.odb

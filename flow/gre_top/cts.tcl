@@ -54,7 +54,7 @@ proc clock_buffer {name master x y input} {
 # at the same time. these nets keep the clock_trunk rule and the clock layers, m6 and m7. the rule's width is
 # three times the minimum: the deck forbids an even multiple across the layer's direction (M6.W.3, M7.W.3),
 # which a jog of a wire twice as wide broke in the fifth top
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
+create_ndr -name clock_trunk -spacing [list M6:M7 $trunk_spacing] -width {M6:M7 *3}
 # from here clock nets are estimated as the trunk's wide m7; the register tree's leaves are too short to mind
 set_wire_rc -clock -resistance $trunk_wire_r -capacitance $trunk_wire_c
 set trunk_nets {}

@@ -96,6 +96,8 @@ set max_layer M7
 set min_clock_layer M4
 # tile-tree nets longer than this keep the clock_trunk rule and are guided on m6 and m7 only
 set trunk_min_span 20
+# the rule's spacing on m6 and m7: the technology's spacing table asks 72 nm beside any wire wider than 33 nm
+set trunk_spacing 0.072
 set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_margin 20
 # each threshold voltage fills its own gaps: a row with slvt cells needs slvt fillers (DPL-0050)
@@ -109,4 +111,18 @@ set eco_hold_margin 5
 # cells within this reach of a changed cell are routed again; the router stops after the given iterations
 set eco_clear_radius 3.0
 set eco_route_iterations 30
-set finish_from eco
+# a second eco round on the first one's extracted layout (flow/eco.tcl with ECO_FROM), which the top finishes
+# from: slews held 5% inside Liberty's 320 ps in every mode, register clock pins over 60 ps at SS moved to a nearer leaf within 40 um
+# or given a leaf buffer, and the tile tree's rule given the spacing that the technology asks for its width
+set finish_from eco2
+set eco_slew_limit 304
+set eco_slew_reach 20
+set eco_slew_buffer BUFx12_ASAP7_75t_L
+set eco_scan_controls {scan_en scan_mode}
+# hold buffers on these inputs' paths become plain buffers where the path holds by 40 ps more than they give
+set eco_port_hold_inputs {pt_in* scan_in*}
+set eco_port_hold_excess 40
+set eco_hold_replacement BUFx2_ASAP7_75t_L
+set eco_clock_pin_slew 60
+set eco_clock_reach 40
+set eco_clock_buffer BUFx8_ASAP7_75t_L

@@ -48,9 +48,10 @@ Every open item stands in `signoff/pending` with its figure and cause: the top's
 ### Known weaknesses
 
 - The global router takes the tile tree through the vertical channels on M4 and M5, so timing at the top's global route reads the tile pins up to 200 ps late, and the top's timing repair waits for the extracted layout in the eco stage. The guides that detailed routing follows are redrawn on M6 and M7.
-- The first detailed-routing pass of the top leaves about 8,100 to 8,400 violations, mostly end-of-line keep-out and rechecks on M2. The reports after the first iteration place most of what remains in the strip's middle column (x = 160 to 240 um) and in its top 20 um below the array, where the logic is packed. Both tops of this machine routed clean in 17 iterations, in about 75 minutes beside another route (`runs/gre_top_route_4.rst`).
-- The eco stage of the top frees every net within 3 um of a changed cell, about 18,000 nets for 103 changed cells, so its detailed route takes about 70 minutes, not the 15 that it aims at. Timing repair before detailed routing on better parasitics would leave it less to change.
-- The SRAM clock pins land 70 to 110 ps ahead of the register mean against 90 ps, because each takes the register-tree tap that fits best.
+- Once the tile trunk is built, the clock tree stage estimates every clock net as an M5 wire, the trunk's too, so its repair reads the tile pins late. In the sixth top it put three hold buffers on each `pt_in` path into the tiles; the first eco round met their setup with SLVT cells, and the second one turned 478 of them into plain buffers (`runs/gre_top_route_6.rst`).
+- The first detailed-routing pass of the top leaves about 8,100 to 8,600 violations, mostly end-of-line keep-out and rechecks on M2, in the strip's middle column (x = 160 to 240 um) and its top 20 um below the array. The tops of this machine routed clean in 17 iterations, in 61 to 75 minutes.
+- Each eco round's detailed route reworks the whole die: its first iteration took 19 to 25 minutes and left 2,700 to 8,200 violations whether 4,600 or 18,000 nets were freed (trial in `runs/gre_top_route_6.rst`), so a round that changes anything takes about 65 to 70 minutes, not the 15 that the stage aims at. The top runs two rounds; the second routes only when it changes something.
+- The SRAM clock pins land 75 to 93 ps ahead of the register mean at the clock tree stage against 90 ps, because each takes the register-tree tap that fits best.
 - The strip's port registers are padded only to within the skew allowance of the latest register, so one can sit early of the mean from which the port budgets count (review finding T9).
 - The survivors of the mutant draw are argued equivalent or out of the top's reach in the verification document; top mutant 16 (an inverted clock-gate clock) is equivalent only in simulation without delays.
 - The step-length assertion of `tile_core` fires when a step loses its last cross-block write, but a step longer than the frame wraps past it, because the write-back is decoded modulo the half frame. Such a step is caught by the issue-window assertion when both slots run, and otherwise only by the bench results.
