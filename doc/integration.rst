@@ -7,16 +7,17 @@ of three above a control strip, and the SoC instantiates it once per 100 MHz
 carrier. The ports and their behaviour are specified in :doc:`interface`, and
 the floorplan, clocking and constraints in :doc:`plan`.
 
-The figures in these notes come from two builds, and each table names its
-source. The scan chains, the port misses and the IR drop come from the fifth
-top (run record *gre_top, fifth route*) on the signed-off tile (*gre_tile,
+The figures in these notes come from three builds, and each table names its
+source. The port budgets and the IR drop come from the sixth top (run record
+*gre_top, sixth route*), the scan chains from the fifth top (*gre_top, fifth
+route*), whose chain counts and lengths the sixth keeps, both on the signed-off tile (*gre_tile,
 fourth route*). The pin table, the clock arrivals and the Liberty read-back come
 from the earlier routed top of the run record *gre_top, routed* and its tile
 (*gre_tile, second route*), with views written by ``make handoff``, because
-``make handoff`` has not run on the fifth top. That top has the same outline,
+``make handoff`` has not run on the fifth or the sixth top. Those tops have the same outline,
 pins and orientation rules, except that the tile chains' scan ports now stand
-under their columns, and a lower clock latency (a register mean of 419.2 ps at
-SS against 807.5 ps). Neither build is signed off, and the final figures will
+under their columns, and a lower clock latency (a register mean of 456.1 ps at
+SS in the sixth top against 807.5 ps). Neither build is signed off, and the final figures will
 come from the release build.
 
 Connections
@@ -230,12 +231,11 @@ ports                                                      clock      ``func``  
 inside the block. The scan ports carry no data in ``func``, and their 500 ps
 only keeps the chain ends timed there.
 
-In the sign-off of the fifth top (run record *gre_top, fifth route*) the
-covariance inputs miss their budget by up to 20.5 ps at SS (25 endpoints,
-``cov_valid`` into the input stage's spare registers), and 35 port registers of
-that stage are clocked up to 54.5 ps after the mean against the 50 ps that the
-budgets allow. Every other port budget is met in both modes. These misses stand
-in the sign-off's pending list.
+In the sign-off of the sixth top, after each of its two eco rounds (run record
+*gre_top, sixth route*), every port budget is met in both modes and at every
+corner, and the port registers lie within 36.6 ps of the mean against the 50 ps
+that the budgets allow. In the fifth top the covariance inputs had missed by up
+to 20.5 ps, and that stage's registers had been clocked 54.5 ps after the mean.
 
 Pass-through and throughput
 ---------------------------
@@ -326,8 +326,8 @@ level      share     measured                                       source
 =========  ========  =============================================  ==============================
 tile       0.5%      ``VDD`` 0.23% (1.61 mV), ``VSS`` 0.21%          sign-off of *gre_tile, fourth
                      (1.47 mV), at 24.6 mW                          route*
-top        2.5%      ``VDD`` 0.77% (5.4 mV), ``VSS`` 1.09%           sign-off of *gre_top, fifth
-                     (7.64 mV), at 339.6 mW, worst at the           route*
+top        2.5%      ``VDD`` 0.78% (5.44 mV), ``VSS`` 1.13%          sign-off of *gre_top, sixth
+                     (7.91 mV), at 340.2 mW, worst at the           route*, first eco round
                      eigenvector SRAMs
 =========  ========  =============================================  ==============================
 

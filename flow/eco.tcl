@@ -44,9 +44,21 @@ if {[info exists trunk_spacing]} {
   }
 }
 
+# placed cells stay where they are; only new and resized cells move
+set fixed {}
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set fixed [$inst getName] 1
+  }
+}
+global_route -start_incremental
 # a register clock pin whose slew is over the limit at SS, which is what a long leaf wire gives, moves to the
 # nearest leaf of the same clock source that arrives within the skew allowance, or else gets a leaf buffer of
-# its own beside it, fed from its leaf; sign-off's clock-pin limit at TT lies about 10% below SS
+# its own beside it, fed from its leaf; sign-off's clock-pin limit at TT lies about 10% below SS. This runs
+# inside the incremental global route, which otherwise gives a net made here no guide, so that detailed
+# routing leaves it open (the sixth top's first second round)
 proc clock_source {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -124,16 +136,6 @@ if {[info exists eco_clock_pin_slew]} {
   puts "eco: [llength $slow] register clock pins over [format %.0f $eco_clock_pin_slew] ps at SS, $moved moved to a nearer leaf, $buffered given a buffer"
 }
 
-# placed cells stay where they are; only new and resized cells move
-set fixed {}
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set fixed [$inst getName] 1
-  }
-}
-global_route -start_incremental
 repair_design
 
 # slews within a margin of Liberty's limit, read on the extraction: repair_design leaves a net that a mode
@@ -194,7 +196,7 @@ if {[info exists eco_slew_limit]} {
       puts "eco: $name at $slew ps, [$inst getName] from $master to $bigger"
     } else {
       set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      insert_buffer -buffer_cell $eco_slew_buffer -load_pins [list $load] -buffer_name eco_slew -net_name eco_slew
+      insert_buffer -buffer_cell $eco_slew_buffer -load_pins [list $load] -buffer_name eco_slew -net_name eco_slew_net
       set buffer [[[$iterm getNet] getFirstOutput] getInst]
       $buffer setLocation [dbu [expr {([um $x] + [um $dx]) / 2}]] [dbu [expr {([um $y] + [um $dy]) / 2}]]
       $buffer setPlacementStatus PLACED
