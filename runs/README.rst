@@ -59,4 +59,11 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_5`         top    global route     -43.3      -414.3      -262.6  0         -      4,904 um2   -
 :doc:`gre_top_route_5`         top    routed, eco      0.0        0.0         5.3     0         0      4,939 um2   51.6%
 :doc:`gre_top_route_5`         top    sign-off         -20.5      -325.2      5.3     0         0      4,939 um2   51.6%
+:doc:`gre_top_route_6`         top    placement        0.0        0.0         -       -         -      4,599 um2   -
+:doc:`gre_top_route_6`         top    clock tree       -1.0       -6.5        -       -         -      4,988 um2   -
+:doc:`gre_top_route_6`         top    global route     -52.4      -5,665.1    -213.0  0         -      5,012 um2   -
+:doc:`gre_top_route_6`         top    routed, eco      0.0        0.0         5.0     0         0      5,015 um2   -
+:doc:`gre_top_route_6`         top    sign-off         8.9        0.0         5.0     0         0      5,015 um2   -
+:doc:`gre_top_route_6`         top    second eco       0.0        0.0         4.9     0         0      5,002 um2   51.5%
+:doc:`gre_top_route_6`         top    sign-off         14.3       0.0         4.9     0         0      5,002 um2   51.5%
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -16,8 +16,9 @@ The sixth top takes the fixes that the fifth one's sign-off called for
 
 It was built from synthesis to GDS alone on the machine, and then through a
 full ``signoff run signoff/gre_top.toml --record`` on 11 cores, beside the flat
-timing and skew runs. That sign-off found three misses, which a second eco
-round on the routed database mends (below).
+timing and skew runs. That sign-off found three misses. A second eco round on
+the routed database mended two of them and the flat timing's, and left the
+third and one open net that the round made itself (below).
 
 Flow
 ----
@@ -73,9 +74,11 @@ freed only the nets of cells within 1 um of a changed cell (4,593 instead of
 (18.7 before, each beside another route) and still left 7,090 violations
 (8,234 before). The first iteration works over the whole die and reroutes it,
 whatever the number of freed nets, and leaves about as many violations as the
-first detailed route of the top (8,100 to 8,600). The eco stage's detailed
-route therefore costs about as much as the first one; freeing fewer nets
-does not shorten it, and the trial was not adopted.
+first detailed route of the top (8,100 to 8,600). It does not reroute a wire
+that its own check finds clean, though: the M6 spacing marker below survived
+the second round unchanged. The eco stage's detailed route therefore costs
+about as much as the first one; freeing fewer nets does not shorten it, and
+the trial was not adopted.
 
 Sign-off after the first eco round
 ----------------------------------
@@ -147,3 +150,82 @@ extraction of that database (``flow/gre_top/extract.tcl``), as the stage
    eco: 478 hold buffers on port paths that hold without them become BUFx2_ASAP7_75t_L
    repair_timing -hold: 1 hold buffer, +5.0 ps
    eco: 970 nets of changed cells and 2979 nets around them to route again
+
+The round's detailed route went from 2,726 violations after its first pass to
+0 in 64 minutes. The session then stopped with a Tcl error after it had written
+its database (``invalid command name "_db"`` on the line after ``write_db``):
+the script had been edited while the session was running, and OpenROAD reads a
+script as it goes. The database was checked by the sign-off run below. A stray
+``make`` then rebuilt the top's stages from the floorplan to global routing in
+the build folder, because flow files were newer than those stages, and it was
+stopped there; the routed, eco and finished databases were not touched, and the
+own checks below ran their recipes by hand on the finished databases. One
+name clash was mended by hand before the finish stage: the slew buffer and its
+net had both been named ``eco_slew8122``, which the SPEF reader takes for a pin
+of that buffer; the net is now ``eco_slew_net8122``, and the script names it
+so.
+
+Sign-off after the second eco round
+-----------------------------------
+
+.. code-block:: text
+
+   finish: wns 0.0 ps, tns 0.0 ps, cell area 5001.5 um2, 170618 instances
+   finish: worst hold 4.9 ps
+
+The run took 43 minutes on 11 cores, 39 of them DRC, beside the clean-clone CI
+run. It passed 26 of 29 checks: setup in both modes at every corner (+14.3 ps),
+hold (+4.9 ps), every slew (electrical 13 of 13) and clock-pin slew (worst 55.1
+ps at TT), port skew (36.2 ps), IR drop (VDD 0.78%, VSS 1.13%), power (340.2
+mW), every DRC rule, the register match, the gate-level simulation, the bench
+and the mutants. Its figures are recorded in ``runs/signoff.csv``. It failed on:
+
+.. code-block:: text
+
+   FAIL  parasitics   fail SS: 1 of 35868 loaded nets have no or partial parasitics (unrouted or open?): eco_clock_1_clk8121
+   FAIL  routing      fail opens: 1 of 36091 signal nets open: eco_clock_1_clk8121 (u_apb_regs.active_power_noise0[25]$_SDFFE_PN0P_/CLK on M1 at 212.463 54.128 um does not reach eco_clock_18121/Y)
+                      fail rules/Metal_Spacing/M6: 4 in .../routing/violations.txt: column_res_data[88] and tile_row_0_clk at 229.424 101.888 um
+   FAIL  lvs          fail opens: 1 of 36093 nets open: eco_clock_1_clk8121
+
+- The open net is the new leaf buffer's output. The round made it before its
+  incremental global route started, so the global router gave it no guide and
+  detailed routing left it unrouted. ``flow/eco.tcl`` now makes its clock
+  repairs inside the incremental global route; this has not run.
+- The M6 spacing markers are the same four as before the round. Raising the
+  rule's spacing did not make the router move a wire that its own check finds
+  clean, and it holds the neighbour to the LEF's spacing for the neighbour's
+  own width. ``flow/gre_top/cts.tcl`` now creates the rule with 72 nm, so that
+  the first detailed route keeps that distance; this has not run.
+
+These four items now stand in ``signoff/pending``; a run of the three checks
+with those rows (``--only parasitics,routing,lvs``) shows them open. The run
+itself started before the rows were written, so it reports them as failed.
+
+The own checks, by their make recipes run by hand on the finished databases:
+
+.. code-block:: text
+
+   gre_tile                 5072    517.33        8260.47  6.26%    < 8%
+   gre_top                  1603    149.66        4423.53  3.38%    < 8%
+   all (12 tiles + top)    62467   6357.59      103549.22  6.14%    < 8%
+   all (12 tiles + top)  11063  873750  1.27%  <= 28%
+   gre_tile         8312.61  14566.00       57.07%  58% +- 1
+   gre_top strip    8824.11  17141.97       51.48%  52% +- 1
+   floorplan checks passed
+   pin alignment checks passed: 541 pins
+   scan shift passed on 9 chains
+   scan shift passed on 4 chains
+   FOURSTATE PASS
+
+The flat timing and the skew stopped at once on the open net: ``parasitics miss
+a load, the first: u_apb_regs.active_power_noise0[25]$_SDFFE_PN0P_/CLK on the
+net driven by eco_clock_18121/Y, which has no parasitics``. They fail, as they
+must on a load that they cannot annotate, and their pending rows give the
+figures of the first round's layout.
+
+=================  =========  ===========
+stage              wall time  peak memory
+=================  =========  ===========
+second eco round   67:18      15.2 GB
+finish and GDS     1:05       1.4 GB
+=================  =========  ===========
