@@ -241,9 +241,7 @@ if {[info exists eco_port_hold_inputs]} {
     # a path that is not timed, or a chain whose delay cannot be read, keeps its buffers
     set slack [get_property $port slack_min]
     if {[catch {expr {$slack - $delay > $eco_port_hold_excess && $slack < 1e6}} keep] || !$keep} continue
-    if {1} {
-      lappend names {*}$chain
-    }
+    lappend names {*}$chain
   }
   # each becomes a plain buffer in its place, since removing buffers breaks the incremental global route
   # (GRT-0703) and, given no names, would take out every buffer
