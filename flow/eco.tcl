@@ -324,6 +324,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# a kept wire can end on an access point that this session's pin access no longer gives its pin, and the router
+# stops with DRT-1231 once it rips that net up (the seventh top, on an untouched register input). Its first
+# iteration reworks the whole die anyway, so with eco_reroute_all every signal net goes back to its guide and
+# only the clock nets keep their wires
+if {[dict size $touched] && [info exists eco_reroute_all] && $eco_reroute_all} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

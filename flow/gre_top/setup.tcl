@@ -111,6 +111,8 @@ set eco_hold_margin 5
 # cells within this reach of a changed cell are routed again; the router stops after the given iterations
 set eco_clear_radius 3.0
 set eco_route_iterations 30
+# every signal net is routed again from its guide, not only those near a change
+set eco_reroute_all 1
 # a second eco round on the first one's extracted layout (flow/eco.tcl with ECO_FROM), which the top finishes
 # from: slews held 5% inside Liberty's 320 ps in every mode, register clock pins over 60 ps at SS moved to a nearer leaf within 40 um
 # or given a leaf buffer, and the tile tree's rule given the spacing that the technology asks for its width
