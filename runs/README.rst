@@ -66,4 +66,9 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_6`         top    sign-off         8.9        0.0         5.0     0         0      5,015 um2   -
 :doc:`gre_top_route_6`         top    second eco       0.0        0.0         4.9     0         0      5,002 um2   51.5%
 :doc:`gre_top_route_6`         top    sign-off         14.3       0.0         4.9     0         0      5,002 um2   51.5%
+:doc:`gre_top_route_7`         top    placement        0.0        0.0         -       -         -      4,599 um2   -
+:doc:`gre_top_route_7`         top    clock tree       -1.0       -6.5        -       -         -      4,988 um2   -
+:doc:`gre_top_route_7`         top    global route     -53.9      -5,907.9    -214.5  0         -      5,012 um2   -
+:doc:`gre_top_route_7`         top    detailed route   -          -           -       0         0      5,012 um2   -
+:doc:`gre_top_route_7`         top    eco, stopped     9.7        0.0         -       0         -      -           -
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -17,7 +17,7 @@ The top: the sixth top (`runs/gre_top_route_6.rst`) carries every fix that the f
 - one open net, the new leaf buffer's output `eco_clock_1_clk8121`, which the round made before its incremental global route started, so that the router never saw it (routing, LVS and parasitics); `flow/eco.tcl` now makes its clock repairs inside the incremental global route;
 - the four M6 spacing markers between `column_res_data[88]` and the row 0 clock wire: the technology's table asks 72 nm beside a wire wider than 33 nm and the trunk rule gave 64 nm; the round raised the rule to 72 nm, but the router keeps a wire that its own check finds clean. `flow/gre_top/cts.tcl` now creates the rule with 72 nm.
 
-Neither fix has run yet: the next top needs a full rebuild.
+The seventh top (`runs/gre_top_route_7.rst`), built from synthesis with both fixes, routed clean, and its first eco round did in one pass what the sixth needed two for (two clock pins, 11 slews, 663 port-path hold buffers made plain, setup +9.7 ps). Its detailed route then stopped with DRT-1231 on an untouched register input whose kept wire the router could no longer reach. The eco stage now routes every signal net of the top again from its guide when a round changes anything, which costs no more time, since the round's first iteration reworks the whole die anyway.
 
 The own checks on this build: the hold-buffer share (6.14% over the array), the SLVT share (1.27%), the utilization (tile 57.07%, strip 51.48%), the floorplan and pin alignment (541 pins), the scan shift of all nine top chains and four tile chains on the finished netlists, and the four-state simulation pass. The flat timing and the skew do not run on it, since both fail on a load without parasitics, the open net. On the layout of the first eco round the skew passed (late spread 88.5 ps at SS) and the flat timing missed in `func` at SS on 64 endpoints (the `pt_in` paths into the west column, worst -21.1 ps, and one scan input, -5.2 ps); the second round turned 478 hold buffers on those paths into plain buffers, and its flat timing is not known. The own checks ran their make recipes by hand on the finished databases (`runs/gre_top_route_6.rst`).
 
