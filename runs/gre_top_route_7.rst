@@ -75,6 +75,43 @@ first iteration already reworks the whole die and takes 19 to 25 minutes
 (:doc:`gre_top_route_6`), about as long as the first iteration of the full
 route.
 
+First eco round with every signal net rerouted
+-----------------------------------------------
+
+The round ran again from the routed database with ``eco_reroute_all``. Its
+repairs came out the same, and 34,004 nets went back to their guides:
+
+.. code-block:: text
+
+   eco: 1609 nets of changed cells and 34004 nets around them to route again
+   [INFO DRT-0199]   Number of violations = 8472.
+   [INFO DRT-0199]   Number of violations = 1015.
+   [INFO DRT-0199]   Number of violations = 627.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its first iteration took 19 minutes, as the kept-wire rounds' did, and the
+route ended clean after 7 iterations. The whole stage took 73 minutes, against
+68 for the sixth top's first round.
+
+The second round, on the extraction of the first one's layout, found setup met
+and no clock pin over 60 ps, and still changed 60 cells: 56 more hold buffers
+on port paths that hold without them became plain buffers, and four loads of
+one ``wire8096`` buffer between 304 and 307.3 ps (Liberty's limit is 320 ps, the
+round's own bar 304 ps) got buffers. Any change costs a detailed route of the
+whole die, so the second round routed again (1,214 violations after its second
+iteration).
+
+.. code-block:: text
+
+   eco_start: wns 0.0 ps, tns 0.0 ps, cell area 4997.1 um2, 51476 instances
+   eco: 0 register clock pins over 60 ps at SS, 0 moved to a nearer leaf, 0 given a buffer
+   eco: 4 slews over 304 ps mended
+   eco: 56 hold buffers on port paths that hold without them become BUFx2_ASAP7_75t_L
+   eco: 119 nets of changed cells and 34897 nets around them to route again
+
 =================  =========  ===========
 stage              wall time  peak memory
 =================  =========  ===========
@@ -84,4 +121,6 @@ scan               0:25       1.2 GB
 clock tree         2:55       1.6 GB
 route              64:48      14.3 GB
 eco, stopped       56:30      15.1 GB
+eco, rerouted      73:20      14.8 GB
+extraction         0:15       0.6 GB
 =================  =========  ===========
