@@ -112,6 +112,53 @@ iteration).
    eco: 56 hold buffers on port paths that hold without them become BUFx2_ASAP7_75t_L
    eco: 119 nets of changed cells and 34897 nets around them to route again
 
+The second round's route ended clean after its eighth iteration, and the
+top finished from it:
+
+.. code-block:: text
+
+   finish: wns 0.0 ps, tns 0.0 ps, cell area 4996.5 um2, 170822 instances
+   finish: worst hold 5.6 ps
+
+Sign-off
+--------
+
+``signoff run signoff/gre_top.toml --record -j 11`` took 57 minutes beside the
+flat timing and skew runs (DRC 35 minutes of it). It passed 28 checks, among
+them setup in both modes at every corner (+9.3 ps), hold (+5.6 ps), every slew
+and clock-pin slew, parasitics, LVS (no open net), IR, power (340.1 mW), the
+register match and the gate-level simulation. It failed on one check:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 580 s
+         fail rules/Metal_Spacing/M6: 13 in .../routing/violations.txt: column_res_data[16] and tile_row_0_clk at 103.716 101.888 um, ...
+   SIGNOFF FAIL gre_top (not signed off): 28 passed; failed: routing
+
+The open net of the sixth top is gone. The trunk rule created at 72 nm did not
+clear the M6 spacing: 13 markers now lie along the row 0 clock wire at
+y = 101.9 um beside ``column_res_data[16]``. Their distances have not been read
+yet.
+
+The flat timing and skew, by the recipes of ``mk/flat.mk`` run by hand on the
+finished databases:
+
+.. code-block:: text
+
+   flat timing func FF: PASS
+   flat timing func SS: FAIL (top-to-tile south row 0 setup misses at 1 endpoints)
+   top-to-tile south row 0    setup        513        1       -3.0  g_row[0].g_col[1].u_tile/u_chain.u_north.data[34]$_DFF_P_/SI
+   flat timing shift FF: PASS
+   flat timing shift SS: PASS
+   clock skew FF: PASS
+   clock skew SS: FAIL (late spread 101.0 ps)
+
+The 64 ``pt_in`` misses of the sixth top are gone. One scan input misses in
+func by 3.0 ps, and the late skew at SS is 1.0 ps over its 100 ps. The
+hold-buffer, SLVT and utilization shares, the scan shift simulations, the
+top's floorplan checks and the four-state simulation were not run on this
+build.
+
 =================  =========  ===========
 stage              wall time  peak memory
 =================  =========  ===========
@@ -123,4 +170,6 @@ route              64:48      14.3 GB
 eco, stopped       56:30      15.1 GB
 eco, rerouted      73:20      14.8 GB
 extraction         0:15       0.6 GB
+second eco round   82:37      14.7 GB
+finish and GDS     1:02       1.4 GB
 =================  =========  ===========

@@ -1,6 +1,6 @@
 # Goby-GRE
 
-Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs. **The design is not signed off**: the tile `gre_tile` has a SIGNOFF PASS (`runs/gre_tile_route_4.rst`, commit `2d68d00`, repeated at `96de837`), but the top `gre_top` has none. Its last sign-off (`runs/gre_top_route_6.rst`, sixth top after its second eco round, commit `45b3168`) passed setup, hold, slew, clocks, port skew, IR, power, the register match and the gate-level simulation, and failed on one open net that the second eco round made and on four M6 spacing markers beside the tile clock trunk; these stand in `signoff/pending`.
+Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs. **The design is not signed off**: the tile `gre_tile` has a SIGNOFF PASS (`runs/gre_tile_route_4.rst`, commit `2d68d00`, repeated at `96de837`), but the top `gre_top` has none. Its last sign-off (`runs/gre_top_route_7.rst`, seventh top, commit `1eb3c0f`) passed 28 checks and failed on routing alone, 13 M6 spacing markers beside the row 0 tile clock wire; that row and the flat timing (-3.0 ps on one endpoint) and skew (101.0 ps at SS) stand in `signoff/pending`.
 
 <img src="runs/gre_top_floorplan.png" width="300" alt="gre_top floorplan: twelve tiles (blue) above the control strip with its SRAMs (orange), logic (grey) and fenced surplus (red), and the tile clock spine and row wires (green)">
 
@@ -17,7 +17,7 @@ The top: the sixth top (`runs/gre_top_route_6.rst`) carries every fix that the f
 - one open net, the new leaf buffer's output `eco_clock_1_clk8121`, which the round made before its incremental global route started, so that the router never saw it (routing, LVS and parasitics); `flow/eco.tcl` now makes its clock repairs inside the incremental global route;
 - the four M6 spacing markers between `column_res_data[88]` and the row 0 clock wire: the technology's table asks 72 nm beside a wire wider than 33 nm and the trunk rule gave 64 nm; the round raised the rule to 72 nm, but the router keeps a wire that its own check finds clean. `flow/gre_top/cts.tcl` now creates the rule with 72 nm.
 
-The seventh top (`runs/gre_top_route_7.rst`), built from synthesis with both fixes, routed clean, and its first eco round did in one pass what the sixth needed two for (two clock pins, 11 slews, 663 port-path hold buffers made plain, setup +9.7 ps). Its detailed route then stopped with DRT-1231 on an untouched register input whose kept wire the router could no longer reach. The eco stage now routes every signal net of the top again from its guide when a round changes anything, which costs no more time, since the round's first iteration reworks the whole die anyway.
+The seventh top (`runs/gre_top_route_7.rst`), built from synthesis with both fixes, routed clean, and its first eco round did in one pass what the sixth needed two for (two clock pins, 11 slews, 663 port-path hold buffers made plain, setup +9.7 ps). Its detailed route then stopped with DRT-1231 on an untouched register input whose kept wire the router could no longer reach. The eco stage now routes every signal net of the top again from its guide when a round changes anything, which costs no more time, since the round's first iteration reworks the whole die anyway. With that, both eco rounds routed clean, and the seventh top's sign-off (`runs/gre_top_route_7.rst`) passed 28 checks, with setup +9.3 ps, hold +5.6 ps, no open net, LVS, IR and power 340.1 mW, and failed only on routing: 13 M6 spacing markers along the row 0 tile clock wire. Its flat timing misses on one scan input in func at SS (-3.0 ps), and its skew at SS is 101.0 ps against 100. These stand in `signoff/pending`; the other own checks were not run on it.
 
 The own checks on this build: the hold-buffer share (6.14% over the array), the SLVT share (1.27%), the utilization (tile 57.07%, strip 51.48%), the floorplan and pin alignment (541 pins), the scan shift of all nine top chains and four tile chains on the finished netlists, and the four-state simulation pass. The flat timing and the skew do not run on it, since both fail on a load without parasitics, the open net. On the layout of the first eco round the skew passed (late spread 88.5 ps at SS) and the flat timing missed in `func` at SS on 64 endpoints (the `pt_in` paths into the west column, worst -21.1 ps, and one scan input, -5.2 ps); the second round turned 478 hold buffers on those paths into plain buffers, and its flat timing is not known. The own checks ran their make recipes by hand on the finished databases (`runs/gre_top_route_6.rst`).
 
@@ -42,7 +42,7 @@ The own checks on this build: the hold-buffer share (6.14% over the array), the 
 | assertions | each seen to fail | 22 cases fire on a patched copy of the RTL; the reset stage's own case fails all three benches | `make assertion-cases`, `make -C tests/unit/tile_chain reset-stage` (a4f5916) |
 | pin alignment | partners within one track, pass-through pins on their tile pin's track | pass on the tile and on the top's floorplan in CI | `make ci` (8594306) |
 
-Every open item stands in `signoff/pending` with its figure and cause: the top's routing (one open net and the M6 spacing at the trunk), LVS and parasitics rows, and the own checks `flat_timing` and `clock_skew`, which cannot run on a layout with an open net.
+Every open item stands in `signoff/pending` with its figure and cause: the top's M6 spacing at the row 0 tile clock wire, and the own checks `flat_timing` and `clock_skew` of the seventh top. The table's figures before the seventh top's paragraph are the sixth top's.
 
 ### Known weaknesses
 
