@@ -123,8 +123,8 @@ top finished from it:
 Sign-off
 --------
 
-``signoff run signoff/gre_top.toml --record -j 11`` took 57 minutes beside the
-flat timing and skew runs (DRC 35 minutes of it). It passed 28 checks, among
+``signoff run signoff/gre_top.toml --record -j 11`` took 35 minutes beside the
+flat timing and skew runs, the DRC ending last. It passed 28 checks, among
 them setup in both modes at every corner (+9.3 ps), hold (+5.6 ps), every slew
 and clock-pin slew, parasitics, LVS (no open net), IR, power (340.1 mW), the
 register match and the gate-level simulation. It failed on one check:
