@@ -164,6 +164,43 @@ proc upsized {master} {
   }
   return ""
 }
+
+# a slow pin is mended at its driver: upsized when the pin is near it or is its own output, else a buffer
+# halfway between them
+proc mend_slew {iterm name slew} {
+  global eco_slew_reach eco_slew_buffer movable rerouted
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$driver getAvgXY] -> dx dy
+  lassign [$iterm getAvgXY] -> x y
+  set distance [expr {abs([um $x] - [um $dx]) + abs([um $y] - [um $dy])}]
+  set inst [$driver getInst]
+  if {$iterm eq $driver || $distance < $eco_slew_reach} {
+    set master [[$inst getMaster] getName]
+    set bigger [upsized $master]
+    if {$bigger eq ""} {
+      puts "eco: $name at $slew ps, no larger cell than $master"
+      return 0
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+    puts "eco: $name at $slew ps, [$inst getName] from $master to $bigger"
+  } else {
+    set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell $eco_slew_buffer -load_pins [list $load] -buffer_name eco_slew -net_name eco_slew_net
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    $buffer setLocation [dbu [expr {([um $x] + [um $dx]) / 2}]] [dbu [expr {([um $y] + [um $dy]) / 2}]]
+    $buffer setPlacementStatus PLACED
+    dict set movable [$buffer getName] 1
+    dict set rerouted [$net getName] $net
+    dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
+    puts [format "eco: %s at %s ps, %.1f um from %s, gets %s halfway" $name $slew $distance [$inst getName] [$buffer getName]]
+  }
+  return 1
+}
+
 if {[info exists eco_slew_limit]} {
   foreach port $eco_scan_controls {
     unset_case_analysis [get_ports $port]
@@ -178,40 +215,15 @@ if {[info exists eco_slew_limit]} {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] -> dx dy
-    lassign [$iterm getAvgXY] -> x y
-    set distance [expr {abs([um $x] - [um $dx]) + abs([um $y] - [um $dy])}]
-    set inst [$driver getInst]
-    if {$iterm eq $driver || $distance < $eco_slew_reach} {
-      set master [[$inst getMaster] getName]
-      set bigger [upsized $master]
-      if {$bigger eq ""} {
-        puts "eco: $name at $slew ps, no larger cell than $master"
-        continue
-      }
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
-      puts "eco: $name at $slew ps, [$inst getName] from $master to $bigger"
-    } else {
-      set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      insert_buffer -buffer_cell $eco_slew_buffer -load_pins [list $load] -buffer_name eco_slew -net_name eco_slew_net
-      set buffer [[[$iterm getNet] getFirstOutput] getInst]
-      $buffer setLocation [dbu [expr {([um $x] + [um $dx]) / 2}]] [dbu [expr {([um $y] + [um $dy]) / 2}]]
-      $buffer setPlacementStatus PLACED
-      dict set movable [$buffer getName] 1
-      dict set rerouted [$net getName] $net
-      dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
-      puts [format "eco: %s at %s ps, %.1f um from %s, gets %s halfway" $name $slew $distance [$inst getName] [$buffer getName]]
+    if {[mend_slew $iterm $name $slew]} {
+      incr fixes
     }
-    incr fixes
   }
+  puts "eco: $fixes slews over $eco_slew_limit ps mended"
   set_max_transition 320 [current_design]
   foreach port $eco_scan_controls {
     set_case_analysis 0 [get_ports $port]
   }
-  puts "eco: $fixes slews over $eco_slew_limit ps mended"
 }
 # hold buffers on the paths from the given input ports, which the clock tree stage put in against its estimate
 # of the tile tree, give way to plain buffers when the whole path holds by more than the given excess without
@@ -249,6 +261,28 @@ if {[info exists eco_port_hold_inputs]} {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$eco_hold_replacement] 0]
   }
   puts "eco: [llength $names] hold buffers on port paths that hold without them become $eco_hold_replacement"
+}
+
+# a hardened block's Liberty view holds a scalar setup and hold time at each input, taken at a sharp edge, so
+# the top drives those inputs hard. On the seventh top a tile's first hold buffer behind a scan input took 23 ps
+# more at 114 ps of slew than at the view's edge, and flat timing missed by 3.0 ps there
+if {[info exists eco_block_pin_slew]} {
+  set fixes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $eco_block_pin_masters} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $eco_block_pin_slew && [mend_slew $iterm $name [format %.1f $slew]]} {
+        incr fixes
+      }
+    }
+  }
+  puts "eco: $fixes block input slews over $eco_block_pin_slew ps mended"
 }
 
 # slvt cells are allowed for the last setup paths
@@ -324,6 +358,146 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# rectangles of one rectangle less another, each {xl yl xh yh}
+proc box_minus {box hole} {
+  lassign $box xl yl xh yh
+  lassign $hole hxl hyl hxh hyh
+  if {$hxl >= $xh || $hxh <= $xl || $hyl >= $yh || $hyh <= $yl} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$hyl > $yl} { lappend pieces [list $xl $yl $xh $hyl] }
+  if {$hyh < $yh} { lappend pieces [list $xl $hyh $xh $yh] }
+  set low [expr {max($yl, $hyl)}]
+  set high [expr {min($yh, $hyh)}]
+  if {$hxl > $xl} { lappend pieces [list $xl $low $hxl $high] }
+  if {$hxh < $xh} { lappend pieces [list $hxh $low $xh $high] }
+  return $pieces
+}
+
+# shapes of a net's wire on the given layers, each {layer xl yl xh yh}, via enclosures included
+proc wire_shapes {net layers} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+        if {[$layer getName] in $layers} {
+          lappend shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+        lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $item
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return $shapes
+}
+
+# obstructions in a ring from near to far beside every wide wire of the nets under a non-default rule, cut back
+# wherever they would come nearer than near to any shape of those nets
+proc trunk_keepout {rule layers near far} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set shapes {}
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr eq "NULL" || [$ndr getName] ne $rule} continue
+    lappend shapes {*}[wire_shapes $net $layers]
+  }
+  set pieces {}
+  foreach shape $shapes {
+    lassign $shape layer xl yl xh yh
+    set min_width [[$tech findLayer $layer] getWidth]
+    if {min($xh - $xl, $yh - $yl) <= $min_width} continue
+    foreach box [list \
+        [list [expr {$xl - $far}] [expr {$yl - $far}] [expr {$xh + $far}] [expr {$yl - $near}]] \
+        [list [expr {$xl - $far}] [expr {$yh + $near}] [expr {$xh + $far}] [expr {$yh + $far}]] \
+        [list [expr {$xl - $far}] [expr {$yl - $near}] [expr {$xl - $near}] [expr {$yh + $near}]] \
+        [list [expr {$xh + $near}] [expr {$yl - $near}] [expr {$xh + $far}] [expr {$yh + $near}]]] {
+      lappend pieces [list $layer $box]
+    }
+  }
+  set obstructions {}
+  foreach piece $pieces {
+    lassign $piece layer box
+    set kept [list $box]
+    foreach shape $shapes {
+      lassign $shape other xl yl xh yh
+      if {$other ne $layer} continue
+      set hole [list [expr {$xl - $near}] [expr {$yl - $near}] [expr {$xh + $near}] [expr {$yh + $near}]]
+      set cut {}
+      foreach rect $kept {
+        lappend cut {*}[box_minus $rect $hole]
+      }
+      set kept $cut
+    }
+    foreach rect $kept {
+      lassign $rect xl yl xh yh
+      if {$xh > $xl && $yh > $yl} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $xl $yl $xh $yh]
+      }
+    }
+  }
+  return $obstructions
+}
+
+# while this round routes, obstructions 32 to 64 nm beside the tile tree's wide wires, plus the router's own
+# 32 nm from an obstruction, keep every other wire at least 96 nm from them. The router checks a wire drawn
+# under a non-default rule as if it were narrow: on the seventh top, check_drc found nothing where signal wires
+# ran 64 nm beside the 96 nm trunk, and 12 markers once the same wires were read back as plain rectangles, as
+# sign-off reads them (72 nm asked beside a wire wider than 33 nm). A round that changes nothing still routes
+# again any signal net with a wire that the obstructions now reach
+set keepouts {}
+if {[[ord::get_db_block] findNonDefaultRule clock_trunk] ne "NULL"} {
+  set keepout_near [dbu 0.032]
+  set keepouts [trunk_keepout clock_trunk {M6 M7} $keepout_near [dbu 0.064]]
+  puts "eco: [llength $keepouts] obstructions beside the clock_trunk wires"
+  if {![dict size $touched]} {
+    set reach $keepout_near
+    set zones [lmap obstruction $keepouts {
+      set box [$obstruction getBBox]
+      list [[$box getTechLayer] getName] [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+    }]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      foreach shape [wire_shapes $net {M6 M7}] {
+        lassign $shape layer xl yl xh yh
+        foreach zone $zones {
+          lassign $zone zone_layer zxl zyl zxh zyh
+          if {$layer eq $zone_layer && $xl < $zxh && $xh > $zxl && $yl < $zyh && $yh > $zyl} {
+            dict set touched [$net getName] $net
+            break
+          }
+        }
+      }
+    }
+    puts "eco: [dict size $touched] signal nets with wires in reach of the obstructions"
+  }
+}
+
 # a kept wire can end on an access point that this session's pin access no longer gives its pin, and the router
 # stops with DRT-1231 once it rips that net up (the seventh top, on an untouched register input). Its first
 # iteration reworks the whole die anyway, so with eco_reroute_all every signal net goes back to its guide and
@@ -347,6 +521,9 @@ global_route -end_incremental
 # with nothing changed the router would still assign every track again
 if {[dict size $touched] || $rule_changed} {
   detailed_route -output_drc $build/[expr {$eco_out eq "eco_unfilled" ? "eco" : $eco_out}].drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
+}
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # the fill is placed by flow/fill.tcl in a session of its own

@@ -120,6 +120,9 @@ set finish_from eco2
 set eco_slew_limit 304
 set eco_slew_reach 20
 set eco_slew_buffer BUFx12_ASAP7_75t_L
+# slew bar at tile inputs driven from the top, since the tile's views were written at a sharp edge
+set eco_block_pin_slew 60
+set eco_block_pin_masters gre_tile
 set eco_scan_controls {scan_en scan_mode}
 # hold buffers on these inputs' paths become plain buffers where the path holds by 40 ps more than they give
 set eco_port_hold_inputs {pt_in* scan_in*}
