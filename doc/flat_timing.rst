@@ -146,6 +146,14 @@ What is left out
 * The SRAMs are timed by their typical model with the 10% derates of the top's constraints.
 * The inside groups are for information only.
 
+The flat check also sees what the top's own sign-off can't. The tile's Liberty views hold one setup and one hold
+value for each input pin, taken at the sharp edge of a view written without a driving cell, and the top's timing
+applies its 5% derates only to its own cells and wires. A tile input reached by a slow edge from the top therefore
+reads better in the top's sign-off than it is. In the seventh top a scan input of the lower middle tile, driven by a
+``BUFx2`` over 100 um, reached the tile's first hold buffer with 114 ps of slew and read +59.9 ps in the top's
+sign-off but -3.0 ps here. The eco stage now holds the slew at every tile input that the top drives to 60 ps at SS
+(``eco_block_pin_slew``).
+
 Results
 -------
 

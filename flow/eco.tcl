@@ -10,6 +10,9 @@ suppress_message STA 1212
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_unfilled"}]
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco_unfilled"}]
+# a later round works on the extraction of the layout that the first one routed and mends only what misses
+# sign-off's own limits, since any change there routes every signal net again
+set later_round [expr {$eco_from ne "route_unfilled"}]
 load_stage $build/$eco_from.odb $vts $corners $extra_libs
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -205,7 +208,8 @@ if {[info exists eco_slew_limit]} {
   foreach port $eco_scan_controls {
     unset_case_analysis [get_ports $port]
   }
-  set_max_transition $eco_slew_limit [current_design]
+  set slew_bar [expr {$later_round ? 320 : $eco_slew_limit}]
+  set_max_transition $slew_bar [current_design]
   set text [sta::redirect_string_begin]
   report_check_types -max_slew -violators -digits 1
   set text [sta::redirect_string_end]
@@ -219,7 +223,7 @@ if {[info exists eco_slew_limit]} {
       incr fixes
     }
   }
-  puts "eco: $fixes slews over $eco_slew_limit ps mended"
+  puts "eco: $fixes slews over $slew_bar ps mended"
   set_max_transition 320 [current_design]
   foreach port $eco_scan_controls {
     set_case_analysis 0 [get_ports $port]
@@ -228,7 +232,7 @@ if {[info exists eco_slew_limit]} {
 # hold buffers on the paths from the given input ports, which the clock tree stage put in against its estimate
 # of the tile tree, give way to plain buffers when the whole path holds by more than the given excess without
 # their delay; the hold repair below puts back what the extracted layout needs
-if {[info exists eco_port_hold_inputs]} {
+if {[info exists eco_port_hold_inputs] && !$later_round} {
   set names {}
   foreach port [get_ports $eco_port_hold_inputs] {
     set chain {}
@@ -266,7 +270,7 @@ if {[info exists eco_port_hold_inputs]} {
 # a hardened block's Liberty view holds a scalar setup and hold time at each input, taken at a sharp edge, so
 # the top drives those inputs hard. On the seventh top a tile's first hold buffer behind a scan input took 23 ps
 # more at 114 ps of slew than at the view's edge, and flat timing missed by 3.0 ps there
-if {[info exists eco_block_pin_slew]} {
+if {[info exists eco_block_pin_slew] && !$later_round} {
   set fixes 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $eco_block_pin_masters} continue
@@ -463,19 +467,20 @@ proc trunk_keepout {rule layers near far} {
   return $obstructions
 }
 
-# while this round routes, obstructions 32 to 64 nm beside the tile tree's wide wires, plus the router's own
-# 32 nm from an obstruction, keep every other wire at least 96 nm from them. The router checks a wire drawn
+# while this round routes, obstructions 80 to 112 nm beside the tile tree's wide wires, plus the router's own
+# 32 nm from an obstruction, keep every other wire at least 144 nm from them. The router checks a wire drawn
 # under a non-default rule as if it were narrow: on the seventh top, check_drc found nothing where signal wires
 # ran 64 nm beside the 96 nm trunk, and 12 markers once the same wires were read back as plain rectangles, as
-# sign-off reads them (72 nm asked beside a wire wider than 33 nm). A round that changes nothing still routes
-# again any signal net with a wire that the obstructions now reach
+# sign-off reads them (72 nm asked beside a wire wider than 33 nm). Against an obstruction the trunk keeps its
+# rule's 72 nm: with obstructions from 32 nm the first round rerouted three of the four row wires on narrow M4.
+# A round that changes nothing still routes again any signal net with a wire that the obstructions now reach
 set keepouts {}
 if {[[ord::get_db_block] findNonDefaultRule clock_trunk] ne "NULL"} {
-  set keepout_near [dbu 0.032]
-  set keepouts [trunk_keepout clock_trunk {M6 M7} $keepout_near [dbu 0.064]]
+  set keepout_near [dbu 0.080]
+  set keepouts [trunk_keepout clock_trunk {M6 M7} $keepout_near [dbu 0.112]]
   puts "eco: [llength $keepouts] obstructions beside the clock_trunk wires"
   if {![dict size $touched]} {
-    set reach $keepout_near
+    set reach [dbu 0.032]
     set zones [lmap obstruction $keepouts {
       set box [$obstruction getBBox]
       list [[$box getTechLayer] getName] [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \

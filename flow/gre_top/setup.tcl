@@ -113,9 +113,9 @@ set eco_clear_radius 3.0
 set eco_route_iterations 30
 # every signal net is routed again from its guide, not only those near a change
 set eco_reroute_all 1
-# a second eco round on the first one's extracted layout (flow/eco.tcl with ECO_FROM), which the top finishes
-# from: slews held 5% inside Liberty's 320 ps in every mode, register clock pins over 60 ps at SS moved to a nearer leaf within 40 um
-# or given a leaf buffer, and the tile tree's rule given the spacing that the technology asks for its width
+# the top finishes from a second eco round on the first one's extracted layout (flow/eco.tcl with ECO_FROM),
+# which mends only misses of sign-off's limits. The first round holds slews 5% inside Liberty's 320 ps in every
+# mode, and moves a register clock pin over 60 ps at SS to a nearer leaf within 40 um or gives it a leaf buffer
 set finish_from eco2
 set eco_slew_limit 304
 set eco_slew_reach 20
