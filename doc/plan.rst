@@ -89,7 +89,7 @@ Clocks and reset
 
 Each tile has its own clock tree from its ``clk`` pin, built by the tree builder from SLVT buffers. The top's registers get their tree from the tree builder too, with the tile and SRAM clock pins taken off the clock net while it runs, because the builder would put them on one tree with the clock gates.
 
-The twelve tile clock pins get a tree of their own, built by the flow (``flow/gre_top/cts.tcl``). A root buffer beside the ``clk`` port drives a spine of wide M7 that runs up over the middle tile column. The spine has a buffer in each horizontal channel, the only places between the strip and the top row where cells can stand. Each spine buffer drives the next one and its row's driver, whose wide M6 wire runs along the channel to the three clock pins of the row. The top row is reached through the most spine stages, so each lower row gets delay buffers in front of its driver until its pins are reached at the top row's time. These nets carry the non-default rule ``clock_trunk`` (three times the minimum width on M6 and M7, and 72 nm of spacing; an even multiple of the width across a layer's direction breaks the deck's M6.W.3 and M7.W.3, which jogs of the first, doubled width did in the fifth top, and the technology's spacing table asks 72 nm beside any M6 or M7 wire wider than 33 nm, where the first rule gave twice the minimum, 64 nm, and a signal wire of the sixth top stood at that distance). After global routing their guides are drawn again on M6 and M7 only, with a stack of vias at each pin, so that detailed routing keeps them there. The router checks a wire drawn under a non-default rule as if it were of the default width, so it let signal wires run 64 nm beside the trunk in the seventh top, which sign-off, reading the wires as plain shapes, found too close. While an eco round routes, obstructions from 32 to 64 nm beside every wide trunk wire therefore hold other wires at least 96 nm away. They are removed before the database is written. The register tree's nets are routed on M4 to M7 by the global router.
+The twelve tile clock pins get a tree of their own, built by the flow (``flow/gre_top/cts.tcl``). A root buffer beside the ``clk`` port drives a spine of wide M7 that runs up over the middle tile column. The spine has a buffer in each horizontal channel, the only places between the strip and the top row where cells can stand. Each spine buffer drives the next one and its row's driver, whose wide M6 wire runs along the channel to the three clock pins of the row. The top row is reached through the most spine stages, so each lower row gets delay buffers in front of its driver until its pins are reached at the top row's time. These nets carry the non-default rule ``clock_trunk`` (three times the minimum width on M6 and M7, and 72 nm of spacing; an even multiple of the width across a layer's direction breaks the deck's M6.W.3 and M7.W.3, which jogs of the first, doubled width did in the fifth top, and the technology's spacing table asks 72 nm beside any M6 or M7 wire wider than 33 nm, where the first rule gave twice the minimum, 64 nm, and a signal wire of the sixth top stood at that distance). After global routing their guides are drawn again on M6 and M7 only, with a stack of vias at each pin, so that detailed routing keeps them there. The router checks a wire drawn under a non-default rule as if it were of the default width, so it let signal wires run 64 nm beside the trunk in the seventh top, which sign-off, reading the wires as plain shapes, found too close. While an eco round routes, obstructions from 80 to 112 nm beside every wide trunk wire therefore hold other wires at least 144 nm away (the trunk itself keeps its rule's 72 nm from an obstruction, and with obstructions from 32 nm the router moved three row wires onto narrow M4). They are removed before the database is written. The register tree's nets are routed on M4 to M7 by the global router.
 
 .. list-table::
    :header-rows: 1
