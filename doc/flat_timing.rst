@@ -157,6 +157,239 @@ sign-off but -3.0 ps here. The eco stage now holds the slew at every tile input 
 Results
 -------
 
+Eighth top
+~~~~~~~~~~
+
+``make flat-timing clock-skew`` ran on the eighth top (run record *gre_top, eighth route*, commit ``c986fac``) and
+the signed-off tile, three sessions at a time on 2 threads each. The stitch joined 3,956 nets at 6,261 tile pins and
+left 207 tile pins open. Every load was annotated in all six sessions, which took 7.5 to 18 minutes each. Worst
+slack in ps of each group in ``func`` mode, with the count of failing endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - tile-to-tile east
+     - 1,040
+     - 471.7
+     - 695.6
+     - 206.3
+     - 92.9
+   * - tile-to-tile loop
+     - 6
+     - 469.5
+     - 705.9
+     - 310.2
+     - 163.3
+   * - tile-to-tile north
+     - 1,539
+     - 303.0
+     - 588.8
+     - 207.5
+     - 104.1
+   * - tile-to-tile south
+     - 1,224
+     - 357.3
+     - 638.6
+     - 228.4
+     - 116.0
+   * - top-to-tile south row 0
+     - 513
+     - 3.8
+     - 198.4
+     - 136.7
+     - 48.1
+   * - top-to-tile west row 0
+     - 130
+     - 89.5
+     - 266.7
+     - 124.4
+     - 56.7
+   * - top-to-tile west row 1
+     - 130
+     - 60.7
+     - 245.5
+     - 156.2
+     - 73.8
+   * - top-to-tile west row 2
+     - 130
+     - 11.8
+     - 231.1
+     - 161.5
+     - 70.6
+   * - top-to-tile west row 3
+     - 130
+     - -4.6 (22 miss)
+     - 227.2
+     - 172.0
+     - 72.1
+   * - tile-to-top east row 0
+     - 130
+     - 287.4
+     - 377.6
+     - 120.7
+     - 58.5
+   * - tile-to-top east row 1
+     - 130
+     - 313.3
+     - 389.3
+     - 96.9
+     - 47.2
+   * - tile-to-top east row 2
+     - 130
+     - 300.8
+     - 375.1
+     - 107.3
+     - 59.1
+   * - tile-to-top east row 3
+     - 130
+     - 297.8
+     - 366.1
+     - 110.2
+     - 66.8
+   * - tile-to-top south row 0
+     - 621
+     - 77.8
+     - 228.6
+     - 100.6
+     - 57.7
+   * - inside a tile
+     - 112,312
+     - 7.7
+     - 397.5
+     - 53.7
+     - 22.0
+   * - inside top
+     - 10,861
+     - 11.4
+     - 156.2
+     - 16.2
+     - 4.3
+
+The misses are the ``pt_in`` paths into the west tile of row 3 (22 endpoints, worst -4.6 ps at
+``g_row[3].g_col[0].u_tile/u_passthrough.pt_out[82]$_DFF_P_/D``). The scan input that missed by 3.0 ps in the seventh
+top now holds +3.8 ps.
+
+Worst slack in ps of each group in ``shift`` mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - tile-to-tile east
+     - 1,040
+     - 9471.7
+     - 9695.6
+     - 206.3
+     - 92.9
+   * - tile-to-tile loop
+     - 6
+     - 9469.5
+     - 9705.9
+     - 310.2
+     - 163.3
+   * - tile-to-tile north
+     - 1,539
+     - 9303.0
+     - 9588.8
+     - 207.5
+     - 104.1
+   * - tile-to-tile south
+     - 1,224
+     - 9357.3
+     - 9638.6
+     - 228.4
+     - 116.0
+   * - top-to-tile south row 0
+     - 378
+     - 262.6
+     - 576.4
+     - 136.7
+     - 56.7
+   * - top-to-tile west row 0
+     - 130
+     - 5588.4
+     - 5764.8
+     - 124.8
+     - 57.9
+   * - top-to-tile west row 1
+     - 130
+     - 5559.6
+     - 5743.5
+     - 156.6
+     - 75.0
+   * - top-to-tile west row 2
+     - 130
+     - 5510.8
+     - 5729.2
+     - 161.8
+     - 71.8
+   * - top-to-tile west row 3
+     - 130
+     - 5494.4
+     - 5725.2
+     - 172.3
+     - 73.3
+   * - tile-to-top east row 0
+     - 130
+     - 5788.4
+     - 5879.5
+     - 120.3
+     - 57.3
+   * - tile-to-top east row 1
+     - 130
+     - 5814.4
+     - 5891.3
+     - 96.6
+     - 46.0
+   * - tile-to-top east row 2
+     - 130
+     - 5801.9
+     - 5877.0
+     - 106.9
+     - 57.9
+   * - tile-to-top east row 3
+     - 130
+     - 5798.9
+     - 5868.0
+     - 109.8
+     - 65.6
+   * - tile-to-top south row 0
+     - 63
+     - 5578.9
+     - 5730.5
+     - 182.8
+     - 99.3
+   * - inside a tile
+     - 112,384
+     - 9007.7
+     - 9397.5
+     - 53.7
+     - 22.0
+   * - inside top
+     - 6,841
+     - 165.3
+     - 570.1
+     - 17.0
+     - 6.3
+
+Clock skew on the eighth top, in ps: at SS the early spread is 92.1 and the late spread 105.9, from the strip's
+covariance input stage (434.6) to the lower left tile (540.4), so the check fails. At FF the spreads are 78.9 and
+91.4, and it passes.
+
+Earlier run
+~~~~~~~~~~~
+
 The run below used the tile's netlist and SPEF from ``build/tile_run2/finish.v`` and
 ``build/tile_run2/finish.spef`` and the top's from ``build/gre_top/finish.v`` and ``build/gre_top/finish.spef``, the
 top having been built on that tile. The stitch joined 3,767 nets at 6,261 tile pins and left 207 tile pins open. It

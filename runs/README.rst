@@ -74,5 +74,6 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_7`         top    second eco       0.0        0.0         5.6     0         0      4,997 um2   -
 :doc:`gre_top_route_7`         top    sign-off         9.3        0.0         5.6     0         13     4,997 um2   -
 :doc:`gre_top_route_8`         top    eco, 32 nm       0.0        0.0         -       0         0      5,011 um2   -
-:doc:`gre_top_route_8`         top    routed, eco      0.0        0.0         -       0         0      5,011 um2   -
+:doc:`gre_top_route_8`         top    routed, eco      0.0        0.0         4.3     0         0      5,011 um2   51.5%
+:doc:`gre_top_route_8`         top    sign-off         11.4       0.0         4.3     0         0      5,011 um2   51.5%
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -137,3 +137,80 @@ second round had.
 
 The setup repair's own slew pass still resized one cell, so the round routed
 every signal net again.
+
+The second round's route went from 8,477 violations to 0 in seven
+iterations, and the stage took 97 minutes. The trunk came out of it as the
+first round left it. The top finished from it:
+
+.. code-block:: text
+
+   finish: wns 0.0 ps, tns 0.0 ps, cell area 5011.1 um2, 170904 instances
+   finish: worst hold 4.3 ps
+
+From the route stage's database to GDS the two rounds took 3 hours 19
+minutes, against 2 hours 36 minutes for the seventh top's. The first round's
+extra time went into its first two iterations (about 30 minutes each against
+19).
+
+Sign-off
+--------
+
+``signoff run signoff/gre_top.toml --record -j 9`` on the finished top at
+``c986fac`` took 51 minutes beside the flat timing, 50 of them in DRC:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 583 s
+           fail pending/rules/Metal_Spacing/M6: nothing fails under the pending row gre_top:routing:rules/Metal_Spacing/M6: remove the row
+   PASS  drc          3 of 3 items passed, 3030 s
+   SIGNOFF FAIL gre_top (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+The M6 spacing markers are gone, and the routing check failed only on their
+pending row, which was removed. The other 28 checks passed, among them:
+
+=========================  ===============  ===============
+figure                     seventh top      eighth top
+=========================  ===============  ===============
+setup, worst of all modes  +9.3 ps          +11.4 ps
+hold, worst of all modes   +5.6 ps          +4.3 ps (FF)
+M6 spacing markers         13               0
+DRC violations             0                0
+IR drop VDD, VSS           0.78%, 1.13%     0.78%, 1.13%
+power at TT                340.1 mW         340.1 mW
+port skew                  -                45.8 ps
+=========================  ===============  ===============
+
+A second full run with the row removed (``--out build/signoff/gre_top8``)
+was started at once.
+
+Own checks
+----------
+
+=====================  ==============================================================
+check                  eighth top
+=====================  ==============================================================
+flat timing            func SS fails: 22 ``pt_in`` endpoints into the row 3 west tile,
+                       worst -4.6 ps; func FF, shift SS and shift FF pass; the scan
+                       input that missed by 3.0 ps holds +3.8 ps
+clock skew             SS fails, late spread 105.9 ps (early 92.1 ps); FF passes,
+                       91.4 ps
+hold-buffer share      6.13% over the array (tile 6.26%, top 3.25%)
+SLVT share             1.24% over the array (tile 1.27%, top 0.41%)
+utilization            tile 57.07%, strip 51.48%
+scan shift             9 top chains and 4 tile chains shift 256 bits
+four-state             passes
+floorplan and pins     pass, 541 pins
+hand-off               ``make handoff`` built every view of both levels; the wrapper
+                       read back 1,472 pins, 1,452 with arcs, at SS, TT and FF
+=====================  ==============================================================
+
+The flat miss at row 3 is new. The path from ``pt_in[472]`` reaches the
+tile pin through the same four top cells as in the seventh top, and the
+row 3 tile's clock pin arrives about 5 ps earlier (451.8 ps at the flop
+against 456.6 ps), but the rest of the difference has not been traced.
+
+The skew grew by 4.9 ps at the lower left tile. The router split the row 0
+clock wire into 20 wide pieces joined by detours on M4 and M5 (12 in the
+seventh top), and the row 0 tiles are the last to be clocked. The first
+strip registers are the covariance input stage's, on three leaves
+(``clknet_leaf_0``, ``_6`` and ``_295`` of ``clk_regs``), at 434.6 ps.
