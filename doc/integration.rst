@@ -7,18 +7,18 @@ of three above a control strip, and the SoC instantiates it once per 100 MHz
 carrier. The ports and their behaviour are specified in :doc:`interface`, and
 the floorplan, clocking and constraints in :doc:`plan`.
 
-The figures in these notes come from three builds, and each table names its
-source. The port budgets and the IR drop come from the sixth top (run record
-*gre_top, sixth route*), the scan chains from the fifth top (*gre_top, fifth
-route*), whose chain counts and lengths the sixth keeps, both on the signed-off tile (*gre_tile,
-fourth route*). The pin table, the clock arrivals and the Liberty read-back come
-from the earlier routed top of the run record *gre_top, routed* and its tile
-(*gre_tile, second route*), with views written by ``make handoff``, because
-``make handoff`` has not run on the fifth or the sixth top. Those tops have the same outline,
-pins and orientation rules, except that the tile chains' scan ports now stand
-under their columns, and a lower clock latency (a register mean of 456.1 ps at
-SS in the sixth top against 807.5 ps). Neither build is signed off, and the final figures will
-come from the release build.
+The figures in these notes come from several builds, and each table names its
+source. The latest top is the eighth (run record *gre_top, eighth route*), on
+the signed-off tile (*gre_tile, fourth route*), and ``make handoff`` ran on
+both. Its sign-off gives a mean register arrival for ``clk`` of 454.7 ps at SS,
+339.6 ps at TT and 273.7 ps at FF, and for ``pclk`` of 63.5, 47.4 and 38.0 ps.
+The port registers lie within 45.8 ps of that mean, every port budget is met in
+both modes and at every corner, and the IR drop is 0.78% on ``VDD`` and 1.13%
+on ``VSS``. Its hand-off check read back 1,472 signal pins on the outline,
+1,452 of them with arcs, at SS, TT and FF. The tables below that name the
+sixth top or an earlier build have not been redrawn from the eighth. The
+block is not signed off, and the final figures will come from the release
+build.
 
 Connections
 -----------
