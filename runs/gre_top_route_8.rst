@@ -180,8 +180,15 @@ power at TT                340.1 mW         340.1 mW
 port skew                  -                45.8 ps
 =========================  ===============  ===============
 
-A second full run with the row removed (``--out build/signoff/gre_top8``)
-was started at once.
+A second full run with the row removed (``signoff run signoff/gre_top.toml
+--record -j 6 --out build/signoff/gre_top8``, 70 minutes beside a CI run)
+gave the top's first sign-off pass, with the same figures:
+
+.. code-block:: text
+
+   PASS  routing      7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 4154 s
+   SIGNOFF PASS gre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks
 ----------
