@@ -186,7 +186,7 @@ gave the top's first sign-off pass, with the same figures:
 
 .. code-block:: text
 
-   PASS  routing      7 of 7 items passed
+   PASS  routing      6 of 6 items passed, 624 s
    PASS  drc          3 of 3 items passed, 4154 s
    SIGNOFF PASS gre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 

@@ -1,6 +1,6 @@
 # Goby-GRE
 
-Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs. **The design is not signed off.** The tile has a SIGNOFF PASS (`runs/gre_tile_route_4.rst`, commit `2d68d00`, repeated at `510db24`). The top has one too: the eighth top (`runs/gre_top_route_8.rst`) passed all 29 sign-off checks at `32ab5fe`, with setup +11.4 ps, hold +4.3 ps and 0 DRC and router violations. The project's own flat timing (-4.6 ps on 22 `pt_in` endpoints in func at SS) and skew (105.9 ps at SS) miss, and stand in `signoff/pending`. No release has been made, and `make signoff` has not run from a clean checkout in one go.
+Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs. **The design is not signed off.** The tile has a SIGNOFF PASS (`runs/gre_tile_route_4.rst`, commit `2d68d00`, repeated at `510db24`). The top has one too: the eighth top (`runs/gre_top_route_8.rst`) passed all 29 sign-off checks on the build of `c986fac`, with the pending rows of `256e652`, with setup +11.4 ps, hold +4.3 ps and 0 DRC and router violations. The project's own flat timing (-4.6 ps on 22 `pt_in` endpoints in func at SS) and skew (105.9 ps at SS) miss, and stand in `signoff/pending`. No release has been made, and `make signoff` has not run from a clean checkout in one go.
 
 <img src="runs/gre_top_floorplan.png" width="300" alt="gre_top floorplan: twelve tiles (blue) above the control strip with its SRAMs (orange), logic (grey) and fenced surplus (red), and the tile clock spine and row wires (green)">
 
