@@ -139,7 +139,12 @@ if {[info exists eco_clock_pin_slew]} {
   puts "eco: [llength $slow] register clock pins over [format %.0f $eco_clock_pin_slew] ps at SS, $moved moved to a nearer leaf, $buffered given a buffer"
 }
 
-repair_design
+# repair_design judges slews on its own estimate of the nets it works on, not on the extraction: in the eighth
+# top's second round it found one slew that the round's own check on the extraction (below) did not, resized one
+# cell and so routed the whole die again for 97 minutes. A later round mends only what misses on the extraction
+if {!$later_round} {
+  repair_design
+}
 
 # slews within a margin of Liberty's limit, read on the extraction: repair_design leaves a net that a mode
 # holds constant (the scan enable in func) and a net that its own estimate finds short enough. A driver of
@@ -507,7 +512,13 @@ if {[[ord::get_db_block] findNonDefaultRule clock_trunk] ne "NULL"} {
 # stops with DRT-1231 once it rips that net up (the seventh top, on an untouched register input). Its first
 # iteration reworks the whole die anyway, so with eco_reroute_all every signal net goes back to its guide and
 # only the clock nets keep their wires
-if {[dict size $touched] && [info exists eco_reroute_all] && $eco_reroute_all} {
+# A later round's changes are few, so it routes only what it touched, unless ECO_REROUTE_ALL is set in the
+# environment: the make target runs the round again so when its incremental route fails
+set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all}]
+if {$later_round} {
+  set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+}
+if {[dict size $touched] && $reroute_all} {
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
       dict set touched [$net getName] $net
@@ -525,7 +536,19 @@ puts "eco: $changed nets of changed cells and [expr {[dict size $touched] - $cha
 global_route -end_incremental
 # with nothing changed the router would still assign every track again
 if {[dict size $touched] || $rule_changed} {
-  detailed_route -output_drc $build/[expr {$eco_out eq "eco_unfilled" ? "eco" : $eco_out}].drc.rpt -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
+  set drc_report $build/[expr {$eco_out eq "eco_unfilled" ? "eco" : $eco_out}].drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
+  # a route that ends with violations fails the stage, which the make target then runs again in full
+  set markers 0
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
+  if {$markers} {
+    error "eco: the detailed route ends with $markers violations ($drc_report)"
+  }
 }
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
