@@ -75,7 +75,7 @@ $(tile)/eco.odb: $(tile)/route.odb flow/eco.tcl flow/fill.tcl
 	grep -E '^(eco_start|eco):' $(tile)/eco.log
 	$(call run,LEVEL=gre_tile $(OPENROAD) flow/fill.tcl,$(tile)/fill.log)
 
-$(tile)/finish.odb: $(tile)/eco.odb flow/gre_tile/finish.tcl
+$(tile)/finish.odb $(tile)/finish.def $(tile)/finish.v $(tile)/finish.spef &: $(tile)/eco.odb flow/gre_tile/finish.tcl
 	$(call run,$(OPENROAD) flow/gre_tile/finish.tcl,$(tile)/finish.log)
 	grep -E '^finish:' $(tile)/finish.log
 

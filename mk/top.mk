@@ -27,7 +27,7 @@ $(top)/eco2.odb: $(top)/eco.odb $(top)/eco.spef flow/eco.tcl flow/fill.tcl
 	$(call run,LEVEL=gre_top FILL_FROM=eco2_unfilled FILL_TO=eco2 BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill2.log)
 
 # the top finishes from its second eco round
-$(top)/finish.odb: $(top)/eco2.odb flow/gre_top/finish.tcl
+$(top)/finish.odb $(top)/finish.def $(top)/finish.v $(top)/finish.spef &: $(top)/eco2.odb flow/gre_top/finish.tcl
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/finish.tcl,$(top)/finish.log)
 	grep -E '^finish:' $(top)/finish.log
 
