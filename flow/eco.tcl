@@ -139,6 +139,20 @@ if {[info exists eco_clock_pin_slew]} {
   puts "eco: [llength $slow] register clock pins over [format %.0f $eco_clock_pin_slew] ps at SS, $moved moved to a nearer leaf, $buffered given a buffer"
 }
 
+# strip clock leaves that arrive early against the tiles' last registers are padded on the extracted layout
+# (flow/eco_clock.tcl), inside the incremental global route so that the new nets get guides
+if {[info exists eco_clock_floor_margin] && !$later_round} {
+  source flow/eco_clock.tcl
+  set latest [tile_latest $eco_block_pin_masters [corner_libs $tile_build/views/gre_tile_ROLE.lib SS]]
+  set floor [expr {$latest - $eco_clock_floor_margin}]
+  puts [format "eco: the tiles' last registers at %.1f ps at SS; strip clock leaves padded towards %.1f ps" $latest $floor]
+  lassign [pad_early_leaves $floor $pad_buffer $pad_step] padded nets
+  foreach name $nets {
+    dict set rerouted $name [[ord::get_db_block] findNet $name]
+  }
+  puts "eco: [llength $padded] clock pad buffers"
+}
+
 # repair_design judges slews on its own estimate of the nets it works on, not on the extraction: in the eighth
 # top's second round it found one slew that the round's own check on the extraction (below) did not, resized one
 # cell and so routed the whole die again for 97 minutes. A later round mends only what misses on the extraction

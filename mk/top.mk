@@ -9,7 +9,7 @@ $(top)/route.odb: $(top)/cts.odb flow/gre_top/route.tcl
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/route.tcl,$(top)/route.log)
 	grep -E '^global_route:' $(top)/route.log
 
-$(top)/eco.odb: $(top)/route.odb flow/eco.tcl flow/fill.tcl
+$(top)/eco.odb: $(top)/route.odb flow/eco.tcl flow/eco_clock.tcl flow/fill.tcl
 	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl,$(top)/eco.log)
 	grep -E '^(eco_start|eco):' $(top)/eco.log
 	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill.log)

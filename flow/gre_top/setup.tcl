@@ -131,3 +131,10 @@ set eco_hold_replacement BUFx2_ASAP7_75t_L
 set eco_clock_pin_slew 60
 set eco_clock_reach 40
 set eco_clock_buffer BUFx8_ASAP7_75t_L
+# strip clock leaves whose first register arrives more than half a pad step below this margin under the tiles'
+# last registers, as the tile pins and the view's longest tree path give them, get pads of the clock tree
+# stage's buffer in the first eco round. That estimate read the tiles' last registers 33 ps below the flat
+# check on the eighth top (507 against 540.4 ps at SS: the row 0 tile pins see a 100 ps edge, the view a sharp
+# one, and the joined pin wire adds about 10 ps), so a margin of 45 ps is about 80 ps in the flat check, with
+# 20 ps of the 100 ps skew limit left for the route that follows
+set eco_clock_floor_margin 45
