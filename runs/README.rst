@@ -76,4 +76,7 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_8`         top    eco, 32 nm       0.0        0.0         -       0         0      5,011 um2   -
 :doc:`gre_top_route_8`         top    routed, eco      0.0        0.0         4.3     0         0      5,011 um2   51.5%
 :doc:`gre_top_route_8`         top    sign-off         11.4       0.0         4.3     0         0      5,011 um2   51.5%
+:doc:`gre_top_route_9`         tile   sign-off         7.8        0.0         7.1     0         0      8,313 um2   57.3%
+:doc:`gre_top_route_9`         top    global route     -53.9      -5,907.9    -214.5  0         -      5,012 um2   -
+:doc:`gre_top_route_9`         top    detailed route   -          -           -       0         0      5,012 um2   -
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -1,0 +1,103 @@
+gre_top, ninth route
+====================
+
+The ninth top is the first build on a new machine, whose build folder came
+empty. It began as ``make -j4 -k signoff`` from a clean clone at ``81be916``,
+which carries the eighth top's flow (:doc:`gre_top_route_8`) and a second eco
+round that routes only what it touched. On this machine the whole run would
+not have ended inside a working session, so it was stopped after the top's
+detailed route, and the eco rounds ran again from there on 14 threads with a
+new first-round step that pads early strip clock leaves (``304ae3a``).
+
+Machine
+-------
+
+The new machine has the same size (15 cores, 48 GB) on an Intel Xeon at
+2.0 GHz under KVM. Every stage ran slower than on the machine of the earlier
+records (``runs/stage_times.rst`` then and now):
+
+========================  =================  =================
+stage                     earlier machine    this machine
+========================  =================  =================
+gre_top/synth             0:23               0:57
+gre_top/place             3:01               6:42
+gre_tile/route            44:26              1:02:36
+gre_top/route             1:04:48            2:10:11
+gre_top/route, processor  7:11:51            14:58:16
+========================  =================  =================
+
+The single-threaded stages took 2.0 to 2.5 times as long, and the top's
+detailed route twice the processor time for the same result. By the earlier
+machine's stage times ``make signoff`` added up to about 6 hours 50 minutes,
+and on this one it would take about twice that.
+
+Tile and top to the route stage
+-------------------------------
+
+The tile repeated the fourth tile's figures exactly (:doc:`gre_tile_route_4`),
+and its sign-off in this run passed with the same figures:
+
+.. code-block:: text
+
+   cts: wns -3.0 ps, tns -12.8 ps, cell area 8305.8 um2, 71890 instances
+   global_route: wns -1.8 ps, tns -2.4 ps, cell area 8312.6 um2, 71964 instances
+   finish: wns 0.0 ps, tns 0.0 ps, cell area 8312.6 um2, 148193 instances
+   SIGNOFF PASS gre_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+In the clone's folder ``signoff`` found no lock to compare, so the lock check
+was not applicable there; it passes in the project's checkout. Setup +7.8 ps
+and hold +7.1 ps are the recorded figures.
+
+The top repeated the seventh top's stages up to detailed routing
+(:doc:`gre_top_route_7`): placement at 0.0 ps, the clock tree at -1.0 ps,
+global route at -53.9 ps, and a detailed route from 8,328 violations after
+its first pass to 0.
+
+Fault in ``make signoff``
+-------------------------
+
+On an empty build folder make stopped the flat-timing cases of ``own-cases``
+at once, because no rule named ``finish.spef`` as a target:
+
+.. code-block:: text
+
+   make: *** No rule to make target 'build/gre_top/finish.spef', needed by 'build/gre_top/flat/gre_top_flat.spef'.
+
+The finish stages of both levels now name the DEF, netlist and SPEF they write
+as targets (``cb5811d``).
+
+Early strip clock leaves
+------------------------
+
+The eighth top's flat skew check failed at SS with a late spread of 105.9 ps,
+from the covariance input stage's registers (434.6 ps) to the lower left
+tile's last register (540.4 ps). On the ninth top's routed database, with the
+route stage's extraction, the strip's 4,848 registers arrive at 435.6 to
+516.7 ps at SS (tenth percentile 465.7, median 486.2), and the earliest leaves
+are those of the eighth top:
+
+.. code-block:: text
+
+   clknet_leaf_295_clk_regs                 435.6 ps
+   clknet_leaf_6_clk_regs                   436.1 ps
+   clknet_leaf_0_clk_regs                   437.0 ps
+   clknet_4_8_0_u_eig_egress.data_clk       447.5 ps
+   clknet_4_9_0_u_eig_egress.data_clk       447.8 ps
+   clknet_leaf_199_clk_regs                 454.8 ps
+
+The tile clock pins arrive at 309.6 to 347.9 ps. The row 0 pins of the outer
+columns are the latest (347.0 and 347.9 ps) and see the slowest edges (100.8
+and 102.8 ps, against 42 to 78 ps at the other pins). With the view's longest
+clock tree path (159.3 ps) the tiles' last register would be at 507.2 ps,
+33 ps earlier than the flat check found on the eighth top: the view is timed
+at a sharp edge on its clock pin, and the joined pin wire adds about 10 ps.
+
+The clock tree stage pads the strip's registers to the tiles' mean insertion
+delay on its own wire estimate, and the three covariance leaves stand near the
+``clk`` port. The first eco round now reads the tile pins and the view on the
+extracted layout, and pads each strip leaf whose first register is more than
+half a pad step (10 ps) below 45 ps under the tiles' last registers with the
+clock tree stage's pad buffer (``BUFx8``, about 17 ps) in front of its leaf
+buffer (``flow/eco_clock.tcl``). A session on the routed database, without
+routing, padded the five leaves above and moved the first three to 452.0 to
+454.1 ps.

@@ -1,6 +1,6 @@
 # Goby-GRE
 
-Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs. **The design is not signed off.** The tile has a SIGNOFF PASS (`runs/gre_tile_route_4.rst`, commit `2d68d00`, repeated at `510db24`). The top has one too: the eighth top (`runs/gre_top_route_8.rst`) passed all 29 sign-off checks on the build of `c986fac`, with the pending rows of `256e652`, with setup +11.4 ps, hold +4.3 ps and 0 DRC and router violations. The project's own flat timing (-4.6 ps on 22 `pt_in` endpoints in func at SS) and skew (105.9 ps at SS) miss, and stand in `signoff/pending`. No release has been made, and `make signoff` has not run from a clean checkout in one go.
+Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MIMO baseband SoC. For each candidate user it takes an interference-projected 4x4 complex Hermitian covariance, finds its eigenvalues and eigenvectors by cyclic two-sided Jacobi with CORDIC arithmetic, rates its one or two layers, and reports group sum rates, the best group of each batch and the two dominant eigenvectors of every user. It is hardened in ASAP7 at 1.0 GHz as two levels: the tile `gre_tile`, placed twelve times as four rows of three, and the top `gre_top`, which adds the control strip with four SRAMs. **The design is not signed off.** The tile has a SIGNOFF PASS (`runs/gre_tile_route_4.rst`, commit `2d68d00`, repeated at `510db24`). The top has one too: the eighth top (`runs/gre_top_route_8.rst`) passed all 29 sign-off checks on the build of `c986fac`, with the pending rows of `256e652`, with setup +11.4 ps, hold +4.3 ps and 0 DRC and router violations. The project's own flat timing (-4.6 ps on 22 `pt_in` endpoints in func at SS) and skew (105.9 ps at SS) miss, and stand in `signoff/pending`. No release has been made: `make signoff` has not run from a clean checkout in one go, and on the current machine, about half as fast as the one before, its stages take about twice the 6 hours 50 minutes that they added up to there (`runs/gre_top_route_9.rst`).
 
 <img src="runs/gre_top_floorplan.png" width="300" alt="gre_top floorplan: twelve tiles (blue) above the control strip with its SRAMs (orange), logic (grey) and fenced surplus (red), and the tile clock spine and row wires (green)">
 
@@ -36,7 +36,7 @@ What is open, each in `signoff/pending` with its figure and cause:
 
 - `flat_timing`: in func at SS, 22 `pt_in` endpoints of the row 3 west tile miss, worst -4.6 ps. The seventh top held them by 26.4 ps, and the row 3 tile's clock pin now arrives about 5 ps earlier, but the cause has not been traced.
 - `clock_skew`: the late spread at SS is 105.9 ps against 100, from the strip's covariance input stage (434.6 ps) to the lower left tile (540.4 ps). The router split the row 0 clock wire, in the channel beside the strip, into 20 pieces with detours, and the row 0 tiles arrive last.
-- `make signoff` has not passed from a clean checkout in one go, and its stage times add up to more than 5 hours. No release has been tagged.
+- `make signoff` has not passed from a clean checkout in one go. Its stage times added up to about 6 hours 50 minutes on the earlier machine, and the current one runs every stage 1.4 to 2.5 times slower (the top's detailed route 2 h 10 min against 1 h 05 min), against the 5 hours aimed at. The first eco round routes every signal net again, which is the largest single stage after the route itself. No release has been tagged.
 
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the test plan is [doc/verification.rst](doc/verification.rst), the integration notes are [doc/integration.rst](doc/integration.rst), the flat timing method is in [doc/flat_timing.rst](doc/flat_timing.rst), and the review findings are in [doc/design_review.rst](doc/design_review.rst). Each run that decided something has a record in [runs/](runs/README.rst), beside the table of all runs.
@@ -46,7 +46,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 - The global router takes the tile tree through the vertical channels on M4 and M5, so timing at the top's global route reads the tile pins up to 200 ps late, and the top's timing repair waits for the extracted layout in the eco stage. The guides that detailed routing follows are redrawn on M6 and M7.
 - Once the tile trunk is built, the clock tree stage estimates every clock net as an M5 wire, the trunk's too, so its repair reads the tile pins late. In the sixth top it put three hold buffers on each `pt_in` path into the tiles; the first eco round met their setup with SLVT cells, and the second one turned 478 of them into plain buffers (`runs/gre_top_route_6.rst`).
 - The first detailed-routing pass of the top leaves about 8,100 to 8,600 violations, mostly end-of-line keep-out and rechecks on M2, in the strip's middle column (x = 160 to 240 um) and its top 20 um below the array. The tops of this machine routed clean in 17 iterations, in 61 to 75 minutes.
-- Each eco round's detailed route reworks the whole die: its first iteration took 19 to 25 minutes and left 2,700 to 8,200 violations whether 4,600 or 18,000 nets were freed (trial in `runs/gre_top_route_6.rst`), so a round that changes anything takes about 65 to 70 minutes, not the 15 that the stage aims at. The top runs two rounds; the second routes only when it changes something.
+- Each eco round's detailed route reworks the whole die: its first iteration took 19 to 25 minutes and left 2,700 to 8,200 violations whether 4,600 or 18,000 nets were freed (trial in `runs/gre_top_route_6.rst`), so a round that changes anything takes about 65 to 70 minutes, not the 15 that the stage aims at. The top runs two rounds. The second leaves out `repair_design`, which judged slews on its own estimate and made the eighth top's second round route the whole die again for one resized cell, and routes only the nets it touched; if that route fails or ends with violations, the make target runs the round again with every signal net rerouted.
 - The SRAM clock pins land 75 to 93 ps ahead of the register mean at the clock tree stage against 90 ps, because each takes the register-tree tap that fits best.
 - The strip's port registers are padded only to within the skew allowance of the latest register, so one can sit early of the mean from which the port budgets count (review finding T9).
 - The survivors of the mutant draw are argued equivalent or out of the top's reach in the verification document; top mutant 16 (an inverted clock-gate clock) is equivalent only in simulation without delays.
