@@ -101,3 +101,14 @@ clock tree stage's pad buffer (``BUFx8``, about 17 ps) in front of its leaf
 buffer (``flow/eco_clock.tcl``). A session on the routed database, without
 routing, padded the five leaves above and moved the first three to 452.0 to
 454.1 ps.
+
+The flat skew check on the routed database before any eco round (the route
+stage's netlist and extraction, joined at the tile pins with the finished
+tile's; ``scripts/clock_skew.tcl`` in ``func`` at SS, 706 s) passes with a
+late spread of 96.4 ps, from the covariance input stage (435.6 ps) to the
+lower right tile's last register (532.0 ps); the early spread is 83.7 ps.
+The view-based estimate above (507.2 ps) reads the tiles' last register 25 ps
+early here. In the eighth top the first eco round's route moved the row 0
+tiles about 8 ps later, to 540.4 ps. With the three covariance leaves padded
+to about 452 ps and the next unpadded leaf at 454.8 ps, the same layout
+would read about 80 ps.
