@@ -112,3 +112,77 @@ early here. In the eighth top the first eco round's route moved the row 0
 tiles about 8 ps later, to 540.4 ps. With the three covariance leaves padded
 to about 452 ps and the next unpadded leaf at 454.8 ps, the same layout
 would read about 80 ps.
+
+First eco round
+---------------
+
+The round ran on 14 threads from the routed database (``304ae3a``):
+
+.. code-block:: text
+
+   eco_start: wns -93.8 ps, tns -12858.5 ps, cell area 5012.0 um2, 51447 instances
+   eco: 2 register clock pins over 60 ps at SS, 1 moved to a nearer leaf, 1 given a buffer
+   eco: the tiles' last registers at 507.2 ps at SS; strip clock leaves padded towards 462.2 ps
+   eco: 5 clock pad buffers
+   eco: 11 slews over 304 ps mended
+   eco: 663 hold buffers on port paths that hold without them become BUFx2_ASAP7_75t_L
+   eco: 67 block input slews over 60 ps mended
+   [INFO RSZ-0051] Resized 125 instances: 2 up, 0 up match, 0 down, 123 VT
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   eco: 1747 nets of changed cells and 34013 nets around them to route again
+
+Its repairs match the eighth top's but for the five pads and one more hold
+buffer. Setup repair ended at +9.7 ps from -92.5 ps, whose worst endpoint was
+``g_row[3].g_col[0].u_tile/pt_in[82]``, the tile pin behind the eighth top's
+flat-timing miss. The route went from 8,854 violations after its first
+iteration to 0 after its seventh, and the stage took 2 hours 38 minutes on 14
+threads (the eighth top's: 101 minutes on 8 threads on the earlier machine).
+
+Second eco round
+----------------
+
+The second round leaves out ``repair_design`` and found no clock pin over
+60 ps, but one slew over Liberty's 320 ps: a hold buffer that the first round
+put in front of the covariance input stage drives an SI pin 96 um away.
+
+.. code-block:: text
+
+   eco_start: wns 0.0 ps, tns 0.0 ps, cell area 5012.1 um2, 51542 instances
+   eco: u_cov_ingress.u_input_stage.out_data[121]$_DFFE_PP_/SI at 355.3 ps, 96.0 um from hold8188, gets eco_slew8191 halfway
+   eco: 1 slews over 320 ps mended
+   eco: 4 nets of changed cells and 648 nets around them to route again
+
+It therefore routes 652 nets, not every signal net, on the first round's
+layout.
+
+Its detailed route still walks the whole die in its first iteration: 30% of
+it after 11 minutes, with 469 violations. It had not ended when this record
+was written, so the finished top, its sign-off and its full own checks are
+not in.
+
+Flat skew after the first round
+-------------------------------
+
+The flat skew check on the first round's layout (its netlist and extraction,
+joined at the tile pins; ``func`` at SS, 633 s) passes:
+
+.. code-block:: text
+
+   strip                            4848      401.8      453.2      454.1      515.2
+   late arrivals: 454.1 to 540.5 ps, spread 86.4 ps against 100 ps
+     first: u_eig_stage.out_data[27]$_DFFE_PP_/CLK
+     last: g_row[0].g_col[0].u_tile/u_core.u_state.g_slot[1].slot_diag[46]$_DFF_P_/CLK
+   early arrivals: 401.8 to 475.4 ps, spread 73.5 ps against 100 ps
+
+=======================  ===============  ================================
+figure, SS               eighth top       ninth top, first round
+=======================  ===============  ================================
+first strip register     434.6 ps         454.1 ps
+last tile register       540.4 ps         540.5 ps
+late spread              105.9 ps, fails  86.4 ps, passes
+early spread             92.1 ps          73.5 ps
+=======================  ===============  ================================
+
+The lower left tile's last register arrives where it did in the eighth top,
+so the pads alone moved the spread. The FF corner and the layout after the
+second round have not been checked.

@@ -35,7 +35,7 @@ The eighth top answers the seventh top's sign-off (`runs/gre_top_route_7.rst`) w
 What is open, each in `signoff/pending` with its figure and cause:
 
 - `flat_timing`: in func at SS, 22 `pt_in` endpoints of the row 3 west tile miss, worst -4.6 ps. The seventh top held them by 26.4 ps, and the row 3 tile's clock pin now arrives about 5 ps earlier, but the cause has not been traced.
-- `clock_skew`: the late spread at SS is 105.9 ps against 100, from the strip's covariance input stage (434.6 ps) to the lower left tile (540.4 ps). The router split the row 0 clock wire, in the channel beside the strip, into 20 pieces with detours, and the row 0 tiles arrive last.
+- `clock_skew`: the late spread at SS is 105.9 ps against 100 on the eighth top, from the strip's covariance input stage (434.6 ps) to the lower left tile (540.4 ps). The first eco round now pads strip clock leaves that arrive early against the tiles' last registers (`flow/eco_clock.tcl`), and on the ninth top's first-round layout the flat check reads 86.4 ps at SS and passes (`runs/gre_top_route_9.rst`); that top has not finished, so the row stays.
 - `make signoff` has not passed from a clean checkout in one go. Its stage times added up to about 6 hours 50 minutes on the earlier machine, and the current one runs every stage 1.4 to 2.5 times slower (the top's detailed route 2 h 10 min against 1 h 05 min), against the 5 hours aimed at. The first eco round routes every signal net again, which is the largest single stage after the route itself. No release has been tagged.
 
 
