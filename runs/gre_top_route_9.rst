@@ -186,3 +186,26 @@ early spread             92.1 ps          73.5 ps
 The lower left tile's last register arrives where it did in the eighth top,
 so the pads alone moved the spread. The FF corner and the layout after the
 second round have not been checked.
+
+Flat timing after the first round
+---------------------------------
+
+Flat timing in ``func`` at SS on the same layout (1,134 s) fails as the
+eighth top's did, on 21 endpoints of the row 3 west tile, worst -4.4 ps at
+``g_row[3].g_col[0].u_tile/u_passthrough.pt_out[82]$_DFF_P_/D``. The
+pass-through inputs lose slack row by row away from the strip:
+
+=========================  =========  =======  ========
+group, setup               endpoints  failing  worst ps
+=========================  =========  =======  ========
+top-to-tile west row 0     130        0        89.7
+top-to-tile west row 1     130        0        60.8
+top-to-tile west row 2     130        0        12.0
+top-to-tile west row 3     130        21       -4.4
+=========================  =========  =======  ========
+
+The first round's setup repair ended at +9.7 ps against the tile's view, and
+its worst endpoint before repair was the same tile pin (``pt_in[82]`` of the
+row 3 west tile), so the view reads that path about 14 ps kinder than flat
+timing does. Every other group passes, hold included. The cause is not yet
+traced; the tile-pin edge against the view's sharp edge is the suspect.
