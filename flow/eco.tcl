@@ -249,13 +249,16 @@ if {[info exists eco_slew_limit]} {
   }
 }
 # hold buffers on the paths from the given input ports, which the clock tree stage put in against its estimate
-# of the tile tree, give way to plain buffers when the whole path holds by more than the given excess without
-# their delay; the hold repair below puts back what the extracted layout needs
-if {[info exists eco_port_hold_inputs] && !$later_round} {
+# of the tile tree, give way to plain buffers, the slowest first, for as long as the path still holds by more
+# than the given excess without them; the hold repair below puts back what the extracted layout needs. Taken
+# chain by chain, the ninth top kept all three of a pass-through input's hold buffers at 101.6 ps of hold slack
+# at FF, and that input missed flat timing at SS by 4.4 ps. Later rounds repeat it on their own extraction
+if {[info exists eco_port_hold_inputs]} {
   set names {}
   foreach port [get_ports $eco_port_hold_inputs] {
+    # the slack query brings arrivals up to date after the edits above, which a pin's arrival query does not
+    set slack [get_property $port slack_min]
     set chain {}
-    set delay 0.0
     set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
     while {$net ne "NULL"} {
       set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
@@ -264,19 +267,25 @@ if {[info exists eco_port_hold_inputs] && !$later_round} {
       set master [[$inst getMaster] getName]
       if {![string match BUF* $master] && ![string match HB* $master]} break
       if {[string match HB* $master]} {
-        lappend chain [$inst getName]
-        if {[catch {expr {$delay + [get_property [get_pins [$inst getName]/Y] arrival_min_rise] -
-            [get_property [get_pins [$inst getName]/A] arrival_min_rise]}} delay]} {
-          set delay 1e9
+        set name [$inst getName]
+        # a delay that cannot be read keeps its buffer
+        if {![catch {expr {[get_property [get_pins $name/Y] arrival_min_rise] -
+            [get_property [get_pins $name/A] arrival_min_rise]}} delay]} {
+          lappend chain [list $name $delay]
         }
       }
       set net [[$inst findITerm Y] getNet]
     }
     if {![llength $chain] || $net eq "NULL"} continue
-    # a path that is not timed, or a chain whose delay cannot be read, keeps its buffers
-    set slack [get_property $port slack_min]
-    if {[catch {expr {$slack - $delay > $eco_port_hold_excess && $slack < 1e6}} keep] || !$keep} continue
-    lappend names {*}$chain
+    # a path that is not timed keeps its buffers
+    if {[catch {expr {$slack < 1e6}} timed] || !$timed} continue
+    set removed 0.0
+    foreach link [lsort -real -decreasing -index 1 $chain] {
+      lassign $link name delay
+      if {$slack - $removed - $delay <= $eco_port_hold_excess} continue
+      set removed [expr {$removed + $delay}]
+      lappend names $name
+    }
   }
   # each becomes a plain buffer in its place, since removing buffers breaks the incremental global route
   # (GRT-0703) and, given no names, would take out every buffer
