@@ -537,6 +537,17 @@ if {[[ord::get_db_block] findNonDefaultRule clock_trunk] ne "NULL"} {
 # only the clock nets keep their wires
 # A later round's changes are few, so it routes only what it touched, unless ECO_REROUTE_ALL is set in the
 # environment: the make target runs the round again so when its incremental route fails
+# a pin that lost its access point in an earlier try of this round (DRT-1231, ECO_FREE_PINS) frees its net too
+if {[info exists ::env(ECO_FREE_PINS)]} {
+  # names as the router prints them, brackets escaped as in the database; split keeps the backslashes
+  foreach name [lsearch -all -inline -not -exact [split $::env(ECO_FREE_PINS)] {}] {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on pin $name"
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
 set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all}]
 if {$later_round} {
   set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]

@@ -19,10 +19,11 @@ $(top)/eco.odb: $(top)/route.odb flow/eco.tcl flow/eco_clock.tcl flow/fill.tcl
 $(top)/eco.spef: $(top)/eco.odb flow/gre_top/extract.tcl
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/extract.tcl,$(top)/extract.log)
 
-# it routes only what it touched, and every signal net again if that route fails or ends with violations
-eco2 = LEVEL=gre_top ECO_FROM=eco_unfilled ECO_SPEF=eco ECO_OUT=eco2_unfilled BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl
-$(top)/eco2.odb: $(top)/eco.odb $(top)/eco.spef flow/eco.tcl flow/fill.tcl
-	$(call run,$(eco2) || { echo "eco2: the incremental route failed; every signal net is routed again"; ECO_REROUTE_ALL=1 $(eco2); },$(top)/eco2.log)
+# it routes only what it touched, frees the nets of pins that lose their access point in a further try, and
+# routes every signal net again if that fails too or ends with violations
+eco2 = env LEVEL=gre_top ECO_FROM=eco_unfilled ECO_SPEF=eco ECO_OUT=eco2_unfilled BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl
+$(top)/eco2.odb: $(top)/eco.odb $(top)/eco.spef flow/eco.tcl flow/eco_round.sh flow/fill.tcl
+	$(call run,flow/eco_round.sh $(eco2),$(top)/eco2.log)
 	grep -E '^(eco_start|eco):' $(top)/eco2.log
 	$(call run,LEVEL=gre_top FILL_FROM=eco2_unfilled FILL_TO=eco2 BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill2.log)
 
