@@ -138,8 +138,8 @@ flat-timing miss. The route went from 8,854 violations after its first
 iteration to 0 after its seventh, and the stage took 2 hours 38 minutes on 14
 threads (the eighth top's: 101 minutes on 8 threads on the earlier machine).
 
-Second eco round
-----------------
+Second eco round, first run
+---------------------------
 
 The second round leaves out ``repair_design`` and found no clock pin over
 60 ps, but one slew over Liberty's 320 ps: a hold buffer that the first round
@@ -153,12 +153,82 @@ put in front of the covariance input stage drives an SI pin 96 um away.
    eco: 4 nets of changed cells and 648 nets around them to route again
 
 It therefore routes 652 nets, not every signal net, on the first round's
-layout.
+layout. That run was stopped after 25 minutes for the change below.
 
-Its detailed route still walks the whole die in its first iteration: 30% of
-it after 11 minutes, with 469 violations. It had not ended when this record
-was written, so the finished top, its sign-off and its full own checks are
-not in.
+Pass-through hold buffers
+-------------------------
+
+The path behind the flat-timing miss carries a top hold buffer that the
+first round kept (``hold7763``, HB4xp67, 76.4 ps at SS). Read against the
+tile's views on the first round's extracted layout, that input holds by
+101.6 ps at FF, of which the buffer gives 28.4 ps:
+
+.. code-block:: text
+
+   pt_in[472] -> g_row[3].g_col[0].u_tile/pt_in[82]
+   FF hold    slack 101.6 ps   hold7763 (HB4xp67) 28.4 ps
+   SS setup   slack  10.4 ps   hold7763 (HB4xp67) 76.4 ps
+
+The first round judged each input's hold buffers as one chain, and at the
+route stage this input had three of them (85 ps at FF together), so all were
+kept; setup repair then sized two of them to ``BUFx4`` (SLVT). The rule now
+frees a chain's buffers one at a time, slowest first, while the path keeps
+40 ps of hold slack over them, in every round (``40331bb``). Flat timing in
+``func`` at FF on the first round's layout (1,518 s) reads the pass-through
+hold 25 to 30 ps below the views (top-to-tile west row 3: +72.4 ps against
+about +100 ps), so a freed buffer leaves about 10 ps or more in flat timing.
+On the first round's layout the rule frees 58 buffers on ``pt_in`` paths.
+
+Second eco round
+----------------
+
+The second round ran from the first round's database on 14 threads with
+``40331bb`` and ``d691e7a``:
+
+.. code-block:: text
+
+   eco: 1 slews over 320 ps mended
+   eco: 58 hold buffers on port paths that hold without them become BUFx2_ASAP7_75t_L
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 120 nets of changed cells and 1056 nets around them to route again
+
+Its first try routed 1,176 nets from 1,211 violations to 620 in two
+iterations (48 and 42 minutes) and then stopped on an untouched net:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_group_accum.g_entry\[31\].group\[3\]$_DFF_P_/SE does not have access point
+
+The make target then routed every signal net again, which takes about
+2.5 hours here. That run was stopped. The round now frees the net of such a
+pin in a further incremental try (``flow/eco_round.sh``, ``ECO_FREE_PINS``)
+before it routes every signal net again (``d691e7a``). The second try,
+given the pin above, routed 1,177 nets clean:
+
+=========  ==========  ==============
+iteration  violations  elapsed
+=========  ==========  ==============
+0          1,227       40:42
+1          629         41:12
+2          599         14:26
+3          13          12:17
+4          2           7:46
+5          2           0:23
+6          0           1:53
+=========  ==========  ==============
+
+The stage took 2 hours 4 minutes (7,417 s wall, 14.5 GB peak), and the top
+finished from it:
+
+.. code-block:: text
+
+   finish: wns 0.0 ps, tns 0.0 ps, cell area 5010.8 um2, 170890 instances
+   finish: worst hold 5.4 ps
+
+Its GDS was being written when this record was closed. Sign-off, flat timing
+and skew on the finished top have not run, so the pending rows stay as they
+are.
 
 Flat skew after the first round
 -------------------------------

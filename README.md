@@ -36,6 +36,7 @@ What is open, each in `signoff/pending` with its figure and cause:
 
 - `flat_timing`: in func at SS, 22 `pt_in` endpoints of the row 3 west tile miss, worst -4.6 ps. The seventh top held them by 26.4 ps, and the row 3 tile's clock pin now arrives about 5 ps earlier, but the cause has not been traced.
 - `clock_skew`: the late spread at SS is 105.9 ps against 100 on the eighth top, from the strip's covariance input stage (434.6 ps) to the lower left tile (540.4 ps). The first eco round now pads strip clock leaves that arrive early against the tiles' last registers (`flow/eco_clock.tcl`), and on the ninth top's first-round layout the flat check reads 86.4 ps at SS and passes (`runs/gre_top_route_9.rst`); that top has not finished, so the row stays.
+- The ninth top finished with setup 0.0 ps and hold +5.4 ps at the finish stage, after a second eco round that turned 58 pass-through hold buffers into plain buffers (`runs/gre_top_route_9.rst`); its sign-off, flat timing and skew checks have not run, so the eighth top's figures above stand.
 - `make signoff` has not passed from a clean checkout in one go. Its stage times added up to about 6 hours 50 minutes on the earlier machine, and the current one runs every stage 1.4 to 2.5 times slower (the top's detailed route 2 h 10 min against 1 h 05 min), against the 5 hours aimed at. The first eco round routes every signal net again, which is the largest single stage after the route itself. No release has been tagged.
 
 
@@ -46,7 +47,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 - The global router takes the tile tree through the vertical channels on M4 and M5, so timing at the top's global route reads the tile pins up to 200 ps late, and the top's timing repair waits for the extracted layout in the eco stage. The guides that detailed routing follows are redrawn on M6 and M7.
 - Once the tile trunk is built, the clock tree stage estimates every clock net as an M5 wire, the trunk's too, so its repair reads the tile pins late. In the sixth top it put three hold buffers on each `pt_in` path into the tiles; the first eco round met their setup with SLVT cells, and the second one turned 478 of them into plain buffers (`runs/gre_top_route_6.rst`).
 - The first detailed-routing pass of the top leaves about 8,100 to 8,600 violations, mostly end-of-line keep-out and rechecks on M2, in the strip's middle column (x = 160 to 240 um) and its top 20 um below the array. The tops of this machine routed clean in 17 iterations, in 61 to 75 minutes.
-- Each eco round's detailed route reworks the whole die: its first iteration took 19 to 25 minutes and left 2,700 to 8,200 violations whether 4,600 or 18,000 nets were freed (trial in `runs/gre_top_route_6.rst`), so a round that changes anything takes about 65 to 70 minutes, not the 15 that the stage aims at. The top runs two rounds. The second leaves out `repair_design`, which judged slews on its own estimate and made the eighth top's second round route the whole die again for one resized cell, and routes only the nets it touched; if that route fails or ends with violations, the make target runs the round again with every signal net rerouted.
+- Each eco round's detailed route reworks the whole die: its first iteration took 19 to 25 minutes and left 2,700 to 8,200 violations whether 4,600 or 18,000 nets were freed (trial in `runs/gre_top_route_6.rst`), so a round that changes anything takes about 65 to 70 minutes, not the 15 that the stage aims at. The top runs two rounds. The second leaves out `repair_design`, which judged slews on its own estimate and made the eighth top's second round route the whole die again for one resized cell, and routes only the nets it touched. When the router stops on a pin without access point (DRT-1231) on a net it was not given, the round tries again with that net freed (`flow/eco_round.sh`), and only after three tries routes every signal net again. On the ninth top the second try routed 1,177 nets clean in 2 hours 4 minutes on 14 threads (`runs/gre_top_route_9.rst`).
 - The SRAM clock pins land 75 to 93 ps ahead of the register mean at the clock tree stage against 90 ps, because each takes the register-tree tap that fits best.
 - The strip's port registers are padded only to within the skew allowance of the latest register, so one can sit early of the mean from which the port budgets count (review finding T9).
 - The survivors of the mutant draw are argued equivalent or out of the top's reach in the verification document; top mutant 16 (an inverted clock-gate clock) is equivalent only in simulation without delays.
