@@ -157,6 +157,130 @@ sign-off but -3.0 ps here. The eco stage now holds the slew at every tile input 
 Results
 -------
 
+Ninth top
+~~~~~~~~~
+
+``make flat-timing clock-skew`` ran on the finished ninth top (run record *gre_top, ninth route*, flow of commit
+``d691e7a``, checked out at ``ced9d0a``) and the signed-off tile, three sessions at a time beside the top's
+``signoff`` run. The stitch joined 3,956 nets at 6,261 tile pins and left 207 tile pins open. Every load was
+annotated in all six sessions, which took 10.5 to 19 minutes each, and every group passes in both modes at both
+corners. Worst slack in ps of each group in ``func`` mode; no endpoint fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - tile-to-tile east
+     - 1,040
+     - 470.9
+     - 694.8
+     - 205.7
+     - 92.3
+   * - tile-to-tile loop
+     - 6
+     - 469.5
+     - 705.9
+     - 310.2
+     - 163.3
+   * - tile-to-tile north
+     - 1,539
+     - 302.1
+     - 588.1
+     - 207.5
+     - 104.1
+   * - tile-to-tile south
+     - 1,224
+     - 357.3
+     - 638.6
+     - 227.6
+     - 115.3
+   * - top-to-tile south row 0
+     - 513
+     - 4.1
+     - 199.1
+     - 137.3
+     - 47.2
+   * - top-to-tile west row 0
+     - 130
+     - 91.9
+     - 267.4
+     - 109.4
+     - 48.7
+   * - top-to-tile west row 1
+     - 130
+     - 60.8
+     - 245.5
+     - 156.6
+     - 74.1
+   * - top-to-tile west row 2
+     - 130
+     - 50.1
+     - 246.6
+     - 161.7
+     - 70.8
+   * - top-to-tile west row 3
+     - 130
+     - 34.5
+     - 250.0
+     - 163.7
+     - 66.9
+   * - tile-to-top east row 0
+     - 130
+     - 286.6
+     - 377.0
+     - 121.0
+     - 58.7
+   * - tile-to-top east row 1
+     - 130
+     - 313.2
+     - 389.3
+     - 96.6
+     - 47.0
+   * - tile-to-top east row 2
+     - 130
+     - 300.7
+     - 375.0
+     - 107.0
+     - 58.9
+   * - tile-to-top east row 3
+     - 130
+     - 297.8
+     - 366.0
+     - 109.9
+     - 66.6
+   * - tile-to-top south row 0
+     - 621
+     - 77.0
+     - 227.9
+     - 102.0
+     - 58.8
+   * - inside a tile
+     - 112,314
+     - 7.7
+     - 397.5
+     - 53.7
+     - 22.0
+   * - inside top
+     - 10,858
+     - 10.7
+     - 161.9
+     - 16.7
+     - 5.4
+
+In ``shift`` mode the worst setup slack is +263.3 ps at SS and +577.2 ps at FF, and the worst hold +96.2 ps at SS and
++45.5 ps at FF (``pt_out[146]``, tile-to-top east row 1). The ``pt_in`` paths into the row 3 west tile, which missed
+on the eighth top by 4.6 ps, hold +34.5 ps: the second eco round turned the hold buffers in front of them into plain
+buffers one at a time while each path kept 40 ps of hold slack over them.
+
+Clock skew on the ninth top, in ps: at SS the early spread is 74.1 and the late spread 87.1, from the strip's
+eigenmode output stage (454.0) to the lower left tile (541.1); at FF 79.0 and 90.8. Both pass against 100. The first
+eco round pads the strip's early clock leaves against the tiles' last registers (``flow/eco_clock.tcl``).
+
 Eighth top
 ~~~~~~~~~~
 

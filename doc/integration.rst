@@ -8,17 +8,20 @@ carrier. The ports and their behaviour are specified in :doc:`interface`, and
 the floorplan, clocking and constraints in :doc:`plan`.
 
 The figures in these notes come from several builds, and each table names its
-source. The latest top is the eighth (run record *gre_top, eighth route*), on
-the signed-off tile (*gre_tile, fourth route*), and ``make handoff`` ran on
-both. Its sign-off gives a mean register arrival for ``clk`` of 454.7 ps at SS,
-339.6 ps at TT and 273.7 ps at FF, and for ``pclk`` of 63.5, 47.4 and 38.0 ps.
-The port registers lie within 45.8 ps of that mean, every port budget is met in
-both modes and at every corner, and the IR drop is 0.78% on ``VDD`` and 1.13%
-on ``VSS``. Its hand-off check read back 1,472 signal pins on the outline,
-1,452 of them with arcs, at SS, TT and FF. The tables below that name the
-sixth top or an earlier build have not been redrawn from the eighth. The
-block is not signed off, and the final figures will come from the release
-build.
+source. The latest top is the ninth (run record *gre_top, ninth route*, flow of
+``d691e7a``), on the signed-off tile (*gre_tile, fourth route*). Both levels
+pass sign-off on that build, and so do the project's flat timing, skew, share,
+scan and pin checks. Its sign-off gives a mean register arrival for ``clk`` of
+454.6 ps at SS, 339.5 ps at TT and 273.7 ps at FF, and for ``pclk`` of 63.9,
+47.6 and 38.2 ps. The port registers lie within 26.8 ps of that mean, every
+port budget is met in both modes and at every corner, the clock pins' slew at
+TT is at most 47.5 ps, and the IR drop is 0.78% on ``VDD`` and 1.13% on
+``VSS``. ``make handoff`` ran on the eighth top, whose hand-off check read
+back 1,472 signal pins on the outline, 1,452 of them with arcs, at SS, TT and
+FF; it has not run on the ninth. The tables below that name the eighth, sixth
+or an earlier top have not been redrawn from the ninth. No release has been
+made: the figures come from the best routed databases, not from one
+``make signoff`` run from a clean checkout.
 
 Connections
 -----------
@@ -117,40 +120,42 @@ registers through the block's own tree. The SoC's tree must balance against the
 arrivals below, measured from the clock pin of the block. Early and late
 arrivals carry the 5% derates, and no driver is set on the clock ports.
 
-.. list-table:: Clock arrival inside ``gre_top`` (build ``build/gre_top``, views sessions of ``make handoff``)
+.. list-table:: Clock arrival inside the ninth top at ``clk``, from ``make clock-skew`` (flat, every crossing net joined at its tile pin), earliest early to latest late arrival; the mean over the port registers from its sign-off
    :header-rows: 1
 
    * - clock, corner
-     - strip registers (earliest to latest)
+     - strip registers
      - tile registers
      - SRAM clock pins
-     - mean over the registers
+     - mean over the port registers
    * - ``clk``, SS
-     - 726.0 to 890.0 ps
-     - 726.3 to 912.4 ps
-     - 699.5 to 824.5 ps
-     - 807.5 ps
+     - 401.8 to 515.3 ps
+     - 411.1 to 541.1 ps
+     - 348.6 to 400.3 ps
+     - 454.6 ps
    * - ``clk``, FF
-     - 438.4 to 535.6 ps
-     - 450.2 to 561.7 ps
-     - 423.8 to 495.9 ps
-     - 485.2 ps
+     - 235.9 to 319.4 ps
+     - 265.5 to 358.8 ps
+     - 212.8 to 257.0 ps
+     - 273.7 ps
    * - ``pclk``, SS
-     - 49.6 to 62.4 ps
+     - not measured
      - -
      - -
-     - 55.5 ps
+     - 63.9 ps
    * - ``pclk``, FF
-     - 30.3 to 39.0 ps
+     - not measured
      - -
      - -
-     - 34.2 ps
+     - 38.2 ps
 
-A tile register's arrival is the arrival at the tile's ``clk`` pin plus the
-insertion delay of the tile's Liberty view (154.3 to 186.7 ps at SS, 95.9 to
-117.9 ps at FF). The SRAM clock pins are clocked about 50 ps ahead of the
-registers on purpose. At TT the mean arrival is 603.0 ps for ``clk`` and
-41.9 ps for ``pclk``.
+The flat check times the tile registers through the tile's own netlist and
+extraction, so no view's insertion delay enters these figures. The late spread
+over all registers is 87.1 ps at SS and 90.8 ps at FF. The SRAM clock pins are
+clocked about 50 ps ahead of the registers on purpose. At TT the mean arrival
+over the port registers is 339.5 ps for ``clk`` and 47.6 ps for ``pclk``. The
+range of ``pclk`` arrivals was not measured on the ninth top; on the build
+before the clock redesign it spread over 13 ps at SS.
 
 The mean arrival is the reference of every port budget, so the SoC meets the
 budgets when its registers on each interface are clocked that much later than
@@ -321,15 +326,15 @@ their drops add: 0.5% inside the tile, fed where the top's M7 straps land on
 the tile's M6 straps, and 2.5% at the top, fed from the bumps. Each SRAM is
 taken as 6 mW.
 
-=========  ========  =============================================  ==============================
+=========  ========  =============================================  ====================================
 level      share     measured                                       source
-=========  ========  =============================================  ==============================
-tile       0.5%      ``VDD`` 0.23% (1.61 mV), ``VSS`` 0.21%          sign-off of *gre_tile, fourth
-                     (1.47 mV), at 24.6 mW                          route*
-top        2.5%      ``VDD`` 0.78% (5.44 mV), ``VSS`` 1.13%          sign-off of *gre_top, sixth
-                     (7.91 mV), at 340.2 mW, worst at the           route*, first eco round
+=========  ========  =============================================  ====================================
+tile       0.5%      ``VDD`` 0.23% (1.61 mV), ``VSS`` 0.21%          sign-off, *gre_tile, fourth route*
+                     (1.47 mV), at 24.6 mW
+top        2.5%      ``VDD`` 0.78% (5.44 mV), ``VSS`` 1.13%          sign-off, *gre_top, ninth route*
+                     (7.92 mV), at 340.1 mW, worst at the
                      eigenvector SRAMs
-=========  ========  =============================================  ==============================
+=========  ========  =============================================  ====================================
 
 Both levels meet their shares, and the sum of the two drops is at most 1.3%
 against the 3% limit.

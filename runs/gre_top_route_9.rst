@@ -226,9 +226,100 @@ finished from it:
    finish: wns 0.0 ps, tns 0.0 ps, cell area 5010.8 um2, 170890 instances
    finish: worst hold 5.4 ps
 
-Its GDS was being written when this record was closed. Sign-off, flat timing
-and skew on the finished top have not run, so the pending rows stay as they
-are.
+Its GDS (18.6 s) followed in the same session.
+
+Sign-off and own checks of the finished top
+-------------------------------------------
+
+In a later session the finished ninth top was judged in the release clone,
+at ``ced9d0a``, whose flow files are those of ``d691e7a``, with the lock at
+hand, so ``lock`` was compared. ``signoff run signoff/gre_top.toml --record -j 8``
+passed every check, DRC (5,564 s, most of the run) with 0 markers:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 166 s
+   PASS  ir           2 of 2 items passed, 1205 s
+   PASS  lvs          7 of 7 items passed, 1258 s
+   PASS  mutants      2 of 2 items passed, 2569 s
+   PASS  drc          3 of 3 items passed, 5564 s
+   SIGNOFF PASS gre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==============  ==============
+figure                      eighth top      ninth top
+==========================  ==============  ==============
+setup slack, sign-off       +11.4 ps        +10.7 ps
+hold slack, sign-off        +4.3 ps         +5.4 ps
+IR drop VDD / VSS           0.78% / 1.13%   0.78% / 1.13%
+power at TT                 340.1 mW        340.1 mW
+DRC markers                 0               0
+==========================  ==============  ==============
+
+The deck ran on 504 of the die's 2,520 windows, as ``signoff`` draws them,
+and 273,433 markers lie in the 20 rules that stock blocks break too, which it
+does not judge.
+
+The project's own checks ran beside it on the finished netlists and
+extractions of both levels (``make flat-timing clock-skew check-hold-share
+check-vt-share check-utilization check-fourstate scan-sim-tile scan-sim-top
+top-checks``, ``SCAN_STAGE=finish``), and every one passed. Flat timing, every
+crossing net joined at its tile pin (3,956 nets across 6,261 tile pins):
+
+============  ========  ===================================  ==================================
+mode, corner  time      worst setup                          worst hold
+============  ========  ===================================  ==================================
+func SS       1,097 s   +4.1 ps, top-to-tile south row 0     +96.6 ps, tile-to-top east row 1
+func FF       1,140 s   +199.1 ps, top-to-tile south row 0   +47.0 ps, tile-to-top east row 1
+shift SS      1,080 s   +263.3 ps, top-to-tile south row 0   +96.2 ps, tile-to-top east row 1
+shift FF      1,004 s   +577.2 ps, top-to-tile south row 0   +45.5 ps, tile-to-top east row 1
+============  ========  ===================================  ==================================
+
+The func SS setup worst lies on a scan input of a row 0 tile
+(``g_row[0].g_col[1].u_tile/u_chain.u_north.data[34]$_DFF_P_/SI``), and the
+worst hold on ``pt_out[146]``. The ``pt_in`` groups, of which row 3 missed
+on the eighth top (-4.6 ps) and on this top's first-round layout, now pass
+with room, row by row from the strip:
+
+=========================  ===================  ==============
+group, func SS setup       first-round layout   finished
+=========================  ===================  ==============
+top-to-tile west row 0     +89.7 ps             +91.9 ps
+top-to-tile west row 1     +60.8 ps             +60.8 ps
+top-to-tile west row 2     +12.0 ps             +50.1 ps
+top-to-tile west row 3     -4.4 ps              +34.5 ps
+=========================  ===================  ==============
+
+The 58 hold buffers that the second round freed on ``pt_in`` paths are the
+change: row 3 gained 38.9 ps, and its hold at FF stays at +163.7 ps. Skew of the assembled array:
+
+======  =========================  ==========================
+corner  late spread                early spread
+======  =========================  ==========================
+SS      87.1 ps (454.0 to 541.1)   74.1 ps (401.8 to 475.9)
+FF      90.8 ps (268.0 to 358.8)   79.0 ps (235.9 to 314.9)
+======  =========================  ==========================
+
+Both pass against 100 ps; the eighth top read 105.9 ps at SS. The shares
+and the rest:
+
+.. code-block:: text
+
+   gre_tile                 5072    517.33        8260.47  6.26%    < 8%
+   gre_top                  1602    142.48        4432.77  3.21%    < 8%
+   all (12 tiles + top)    62466   6350.41      103558.46  6.13%    < 8%
+   gre_tile                890   70176  1.27%  <= 28%
+   gre_top                 131   31706  0.41%  <= 28%
+   gre_tile         8312.61  14566.00       57.07%  58% +- 1
+   gre_top strip    8825.71  17141.97       51.49%  52% +- 1
+   FOURSTATE PASS
+   scan shift passed on 4 chains
+   scan shift passed on 9 chains
+   pin alignment checks passed: 541 pins
+
+With this the rows ``flat_timing`` and ``clock_skew`` leave
+``signoff/pending``. The top and the tile are each signed off on this
+build, with every own check passed; what stays open is that no single
+``make signoff`` run has done it from a clean checkout, and its run time.
 
 Flat skew after the first round
 -------------------------------
