@@ -570,9 +570,82 @@ puts "eco: $changed nets of changed cells and [expr {[dict size $touched] - $cha
 global_route -end_incremental
 # with nothing changed the router would still assign every track again
 if {[dict size $touched] || $rule_changed} {
+  # with eco_hold_wires, every net that keeps its wire is held while the router runs, so that it routes only
+  # the touched nets: without it, the router's first iteration reworked every wire of the die, guides and all
+  # (40 minutes an iteration on the ninth top for 1,177 touched nets). A held net is marked special, with its
+  # shapes copied as special wires: the router ignores a special net's plain wire as an obstacle (41 nets
+  # rerouted on the tile then shorted with their neighbours) and drops it on writing back, so the wire is
+  # detached while the router runs and put back after. Its guides are set aside in a file, since the router
+  # reads a special net's guides too and stops on them (DRT-0218), and the access points that the last route
+  # stored on the pins are cleared, since with held nets the router crashed writing its own over them
+  # (signal 11 in updateDbAccessPoints). On the tile, 41 nets routed so in 9 minutes on 4 threads, but
+  # check_drc then found a corner-spacing marker between a rerouted and a held wire that the router's own
+  # check had passed, so the stage leaves it off (runs/gre_top_route_9.rst)
+  set held {}
+  if {[info exists eco_hold_wires] && $eco_hold_wires} {
+    set guide_file $build/$eco_out.guide
+    write_guides $guide_file
+    set path_itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      if {[dict exists $touched [$net getName]]} continue
+      set wire [$net getWire]
+      set swire [odb::dbSWire_create $net ROUTED]
+      $path_itr begin $wire
+      while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+          } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          }
+        }
+      }
+      $wire detach
+      $net setSpecial
+      $net clearGuides
+      lappend held $net $wire $swire
+    }
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+      dict set masters [list [$inst getMaster] [$inst getPinAccessIdx]] 1
+    }
+    foreach key [dict keys $masters] {
+      lassign $key master index
+      $master clearPinAccess $index
+    }
+    puts "eco: [expr {[llength $held] / 3}] nets hold their wires while [dict size $touched] are routed"
+  }
   set drc_report $build/[expr {$eco_out eq "eco_unfilled" ? "eco" : $eco_out}].drc.rpt
   file delete $drc_report
   detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $eco_route_iterations -verbose 1
+  foreach {net wire swire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  if {[llength $held]} {
+    puts "eco: [expr {[llength $held] / 3}] held wires put back"
+    foreach net [[ord::get_db_block] getNets] {
+      $net clearGuides
+    }
+    read_guides $guide_file
+    file delete $guide_file
+  }
   # a route that ends with violations fails the stage, which the make target then runs again in full
   set markers 0
   if {[file exists $drc_report]} {

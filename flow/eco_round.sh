@@ -14,6 +14,15 @@ for try in 1 2 3; do
   if [ -z "$found" ]; then
     break
   fi
+  # a pin whose net was already free in this try gains nothing from another
+  fresh=""
+  for pin in $found; do
+    case " $pins " in *" $pin "*) ;; *) fresh="$fresh $pin" ;; esac
+  done
+  if [ -z "$fresh" ]; then
+    echo "eco: try $try stopped on pins whose nets were already free:$found"
+    break
+  fi
   pins="$pins $found"
   echo "eco: try $try stopped on a pin without access point; its net is freed in the next try: $found"
 done

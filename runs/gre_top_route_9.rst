@@ -370,3 +370,47 @@ its worst endpoint before repair was the same tile pin (``pt_in[82]`` of the
 row 3 west tile), so the view reads that path about 14 ps kinder than flat
 timing does. Every other group passes, hold included. The cause is not yet
 traced; the tile-pin edge against the view's sharp edge is the suspect.
+
+Trial: holding untouched wires in an eco route
+----------------------------------------------
+
+Each eco round's detailed route reworks the whole die: with 1,177 nets freed
+the second round's first two iterations took 40 and 41 minutes, as long as
+those of the full route. The track assignment of that round handled 154,316
+vertical and 115,670 horizontal wires, every net's, and the router read
+331,324 guides. A trial on the tile's routed database (before fill, 69,752
+routed signal nets) freed 41 nets spread over the die, as an eco round
+would, and held the rest in four ways, on 3 or 4 threads beside other runs:
+
+================================  ==========================================================
+held nets                         result
+================================  ==========================================================
+guides cleared, nets left plain   pin access 16 minutes, then the first iteration at 30%
+                                  after 7.5 minutes and 16 GB: the router reworked the
+                                  held nets too; stopped
+marked special, with guides       stopped at once: DRT-0218, guide not connected, on held
+                                  nets' guides
+marked special, guides cleared    routed in 3 minutes 19 with 0 violations, then crashed
+                                  writing access points back (signal 11 in
+                                  ``updateDbAccessPoints``)
+as above, stored access points    routed in 2 minutes 44 with 0 violations, but the held
+cleared                           nets came back without wires, and put back from a copy,
+                                  the router's new wires shorted with them (18, 9 and 16
+                                  markers in ``check_drc`` boxes around three of the 41
+                                  nets): it ignores a special net's plain wire as an
+                                  obstacle
+as above, held wires copied as    1,171,769 shapes copied in 14 s; the route took 9 minutes
+special wires and detached        on 4 threads (3:02 and 5:46 for its first two
+                                  iterations, 30 violations after the first, 0 after the
+                                  fourth); every held wire put back, the total length
+                                  1,338 of 294,010,186 units longer
+================================  ==========================================================
+
+In the last form ``check_drc`` found in boxes around five of the rerouted nets
+one marker that the original layout does not have, a corner spacing on M2
+between a rerouted net (``_000000_``) and a held one (``_000001_``), which the
+router's own check had passed; the boxes' other two markers are in the
+original layout too. A ``check_drc`` over the whole tile ran out of memory
+(20 and 37 GB) and was not repeated. The form stands in ``flow/eco.tcl`` as
+``eco_hold_wires``, off at both levels, until a round routed with it passes
+sign-off's DRC.
