@@ -16,10 +16,10 @@ scan and pin checks. Its sign-off gives a mean register arrival for ``clk`` of
 47.6 and 38.2 ps. The port registers lie within 26.8 ps of that mean, every
 port budget is met in both modes and at every corner, the clock pins' slew at
 TT is at most 47.5 ps, and the IR drop is 0.78% on ``VDD`` and 1.13% on
-``VSS``. ``make handoff`` ran on the eighth top, whose hand-off check read
-back 1,472 signal pins on the outline, 1,452 of them with arcs, at SS, TT and
-FF; it has not run on the ninth. The tables below that name the eighth, sixth
-or an earlier top have not been redrawn from the ninth. No release has been
+``VSS``. ``make handoff`` ran on the ninth top and the signed-off tile (manifest at
+``ced9d0a``), and its check read back 1,472 signal pins on the outline, 1,452
+of them with arcs, at SS, TT and FF. The tables below that name the eighth,
+sixth or an earlier top have not been redrawn from the ninth. No release has been
 made: the figures come from the best routed databases, not from one
 ``make signoff`` run from a clean checkout.
 
@@ -411,21 +411,18 @@ no register reads, and the reserved bits of ``grp_data``, which are 0). It is
 seen to fail on a copy of the abstract without ``grp_ready``
 (``handoff-cases``, with ``tests/cases/handoff_drop_pin.awk``).
 
-On the views of ``build/gre_top`` the check shows:
+On the views of the ninth top the check shows:
 
 * 1,472 signal pins in both views, all on the outline, as in the pin table
   above, and the supply pins on M9;
 * blockages on M1 to M9 over the outline;
-* 1,452 pins with arcs at every corner: 694 setup and 691 hold checks and 739
-  clock-to-output arcs, the outputs with tables over a load of 1.44 to
-  92.16 fF and the input checks as single values;
+* 1,452 pins with arcs at every corner;
 * the slack below, the netlist's figure first and the Liberty's second. An
   input's setup slack is the latest arrival after the clock edge at the pin,
-  a negative hold slack at an input is how long after that edge its data must
-  stay, and the outputs leave more than a cycle after the edge at the pin
-  because of the block's latency.
+  and a negative hold slack at an input is how long after that edge its data
+  must stay.
 
-.. list-table:: Worst port slack, netlist with SPEF against the Liberty in the wrapper (``make handoff`` on ``build/gre_top``)
+.. list-table:: Worst port slack, netlist with SPEF against the Liberty in the wrapper (``make handoff`` on the ninth top)
    :header-rows: 1
 
    * - interface
@@ -434,42 +431,41 @@ On the views of ``build/gre_top`` the check shows:
      - hold at FF, in
      - hold at FF, out
    * - covariance
-     - 1218.7 / 1279.1 ps
-     - -253.6 / -205.8 ps
-     - -423.7 / -393.5 ps
-     - 530.4 / 675.6 ps
+     - 918.1 / 958.9 ps
+     - 70.0 / 102.4 ps
+     - -241.9 / -225.2 ps
+     - 335.4 / 496.7 ps
    * - eigenmodes
-     - 1399.3 / 1454.6 ps
-     - -158.0 / -108.9 ps
-     - -443.5 / -414.6 ps
-     - 490.5 / 533.6 ps
+     - 1038.4 / 1073.1 ps
+     - 140.4 / 166.9 ps
+     - -240.1 / -224.2 ps
+     - 293.9 / 324.5 ps
    * - group result
-     - 1292.4 / 1352.3 ps
-     - -191.0 / -148.7 ps
-     - -442.8 / -413.6 ps
-     - 505.7 / 549.7 ps
+     - 954.0 / 993.5 ps
+     - 193.0 / 218.1 ps
+     - -228.1 / -210.8 ps
+     - 290.7 / 321.6 ps
    * - pass-through
-     - 1380.7 / 1411.7 ps
-     - -130.2 / -89.7 ps
-     - -432.2 / -411.5 ps
-     - 514.2 / 554.6 ps
+     - 1030.8 / 1048.6 ps
+     - 324.4 / 341.2 ps
+     - -214.6 / -203.2 ps
+     - 328.9 / 357.9 ps
    * - APB
-     - 9655.2 / 9674.5 ps
-     - 9750.0 / 9746.6 ps
-     - -24.3 / -21.3 ps
-     - 75.4 / 90.5 ps
+     - 9673.2 / 9691.6 ps
+     - 9754.0 / 9750.5 ps
+     - -17.7 / -14.3 ps
+     - 76.9 / 92.0 ps
    * - scan
-     - 1399.9 / 1437.0 ps
-     - -361.9 / -300.5 ps
-     - -423.8 / -394.0 ps
-     - 88.6 / 103.6 ps
+     - 1009.3 / 1027.4 ps
+     - 104.2 / 132.1 ps
+     - -214.5 / -196.9 ps
+     - 78.0 / 91.8 ps
 
 The Liberty is optimistic against the netlist everywhere except at the APB
-outputs at SS (3.4 ps), by up to 61.4 ps for setup at SS (``scan_out[5]``) and
-up to 145.2 ps for hold at FF (``cov_ready``). The setup difference at the
-outputs is close to the gap between the inverted clock tree paths (45.2 ps at
-SS). An SoC that times the block from its Liberty must keep these margins, and
-the netlist with its SPEF is the reference for the ports.
+outputs at SS (3.5 ps): by up to 40.8 ps for setup at SS (``cov_valid``) and
+up to 161.3 ps for hold at FF (``cov_ready``). An SoC that times the block
+from its Liberty must keep these margins, and the netlist with its SPEF is the
+reference for the ports.
 
 The check does not show the timing inside the block, which the model leaves
 out, nor the shift mode, because the views are written in ``func`` only. The

@@ -29,7 +29,7 @@ Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MI
 
 ## Status
 
-What is closed: the RTL and both testbenches (12 top runs and 10 tile runs pass, with coverage and the mutant bars met), the throughput goal at twelve tiles, the tile's sign-off, the top's sign-off on the ninth top, and on that build the flat timing of the array (every crossing net joined at the tile pin), the skew across tiles and top, the hold-buffer, SLVT and utilization shares, four-state, scan shift and pin alignment; CI in parallel parts, the hand-off collection (`make handoff`, run on the eighth top and the signed-off tile), and the review of the clock distribution and reset stage.
+What is closed: the RTL and both testbenches (12 top runs and 10 tile runs pass, with coverage and the mutant bars met), the throughput goal at twelve tiles, the tile's sign-off, the top's sign-off on the ninth top, and on that build the flat timing of the array (every crossing net joined at the tile pin), the skew across tiles and top, the hold-buffer, SLVT and utilization shares, four-state, scan shift and pin alignment; CI in parallel parts, the hand-off collection (`make handoff`, run on the ninth top and the signed-off tile), and the review of the clock distribution and reset stage.
 
 The ninth top closes the two rows that the eighth left in `signoff/pending`. Its first eco round pads the strip's clock leaves that arrive early against the tiles' last registers (`flow/eco_clock.tcl`), which took the late spread at SS from 105.9 ps to 87.1 ps. Its second round turns hold buffers on pass-through and scan-input paths into plain buffers one at a time, slowest first, while each path keeps 40 ps of hold slack over them; 58 such buffers went, and the row 3 `pt_in` paths that missed flat timing by 4.6 ps now hold +34.5 ps (`runs/gre_top_route_9.rst`).
 
