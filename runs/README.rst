@@ -81,4 +81,5 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_9`         top    detailed route   -          -           -       0         0      5,012 um2   -
 :doc:`gre_top_route_9`         top    second eco       0.0        0.0         5.4     0         0      5,011 um2   -
 :doc:`gre_top_route_9`         top    sign-off         10.7       0.0         5.4     0         0      5,011 um2   51.5%
+:doc:`gre_top_route_10`        top    second eco       0.0        0.0         4.1     0         0      5,008 um2   -
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========
