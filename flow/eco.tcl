@@ -578,9 +578,10 @@ if {[dict size $touched] || $rule_changed} {
   # detached while the router runs and put back after. Its guides are set aside in a file, since the router
   # reads a special net's guides too and stops on them (DRT-0218), and the access points that the last route
   # stored on the pins are cleared, since with held nets the router crashed writing its own over them
-  # (signal 11 in updateDbAccessPoints). On the tile, 41 nets routed so in 9 minutes on 4 threads, but
-  # check_drc then found a corner-spacing marker between a rerouted and a held wire that the router's own
-  # check had passed, so the stage leaves it off (runs/gre_top_route_9.rst)
+  # (signal 11 in updateDbAccessPoints). On the tenth top the two rounds routed so in 2 hours instead of
+  # 4 hours 41, but sign-off's routing check found 476 corner-spacing and end-of-line markers between new
+  # and held wires, which the router does not check against special wires, so both levels leave it off
+  # (runs/gre_top_route_10.rst)
   set held {}
   if {[info exists eco_hold_wires] && $eco_hold_wires} {
     set guide_file $build/$eco_out.guide

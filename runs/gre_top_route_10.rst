@@ -85,6 +85,39 @@ passes. Whether held routing is clean is decided by the tenth top's
 Sign-off
 --------
 
-``signoff run signoff/gre_top.toml -j 14`` on the tenth top had not ended when
-this record was written, so ``eco_hold_wires`` stays off in both levels'
-setup, and the signed-off top remains the ninth.
+``signoff run signoff/gre_top.toml -j 14`` on the tenth top, in the run's own
+clone with the lock at hand, failed its ``routing`` check, which the ninth top
+passes with no marker:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 14 items passed, 966 s
+         fail rules/Corner_Spacing/M2: 128 in build/signoff/gre_top/routing/violations.txt
+         fail rules/Corner_Spacing/M3: 273 ...
+         fail rules/Corner_Spacing/M4: 25 ...
+         fail rules/Corner_Spacing/M5: 2 ...
+         fail rules/Lef58EolKeepOut/M2: 24 ...
+         fail rules/Lef58EolKeepOut/M4: 12 ...
+         fail rules/Lef58EolKeepOut/M5: 3 ...
+         fail rules/Lef58SpacingEndOfLine/M2: 5 ...
+         fail rules/Lef58SpacingEndOfLine/M4: 4 ...
+
+Of the 476 markers, comparing each net's wire with the routed database before
+the rounds, 313 lie between a net that a round routed again and one whose
+wire is unchanged, 108 between two nets routed again (in different rounds, one
+of them held in the other), and 55 involve cells that the rounds added. All are
+corner-spacing and end-of-line markers: the router kept its new wires clear of
+held special wires for shorts and plain spacing, but not for these rules, as
+the corner-spacing marker of the tile trial's ``check_drc`` boxes had hinted. Every other check ended as follows:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 154 s
+   PASS  ir           2 of 2 items passed, 965 s
+   PASS  lvs          7 of 7 items passed, 1147 s
+   PASS  mutants      2 of 2 items passed, 1335 s
+
+So ``eco_hold_wires`` stays off in both levels' setup, and the signed-off top
+remains the ninth. A held route would need the markers' nets freed and routed
+again in a further held round, or the held shapes given to the router in a
+form that it checks in full, before it can stand in the flow.

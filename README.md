@@ -36,7 +36,7 @@ The ninth top closes the two rows that the eighth left in `signoff/pending`. Its
 What is open:
 
 - `make signoff` has not run from a clean checkout in one go, so no release has been made and nothing is tagged. On this machine, which runs every stage 1.4 to 2.5 times slower than the one before, its stages add up to about 10 hours against the 5 aimed at: the tile to its views in about 1.5 hours, the top's detailed route 2 h 10 min, its two eco rounds 2 h 38 min and 2 h 4 min, and the top's sign-off 1 h 33 min on 8 cores, most of it DRC. `signoff/pending` holds no row.
-- Each eco round's detailed route reworks the whole die (below). Holding every untouched wire as a fixed special wire while a round routes (`eco_hold_wires` in `flow/eco.tcl`) took the ninth top's two rounds, run again as the tenth top, from 2 h 38 min and 2 h 4 min to 1 h 29 min and 32 min, clean by the router, with setup 0.0 ps and hold +4.1 ps at finish (`runs/gre_top_route_10.rst`). That would bring `make signoff` to about 7.3 hours, still over the 5. The tenth top's sign-off has not ended, so the flow leaves the setting off and the ninth top stays the signed-off one.
+- Each eco round's detailed route reworks the whole die (below). Holding every untouched wire as a fixed special wire while a round routes (`eco_hold_wires` in `flow/eco.tcl`) took the ninth top's two rounds, run again as the tenth top, from 2 h 38 min and 2 h 4 min to 1 h 29 min and 32 min, clean by the router, with setup 0.0 ps and hold +4.1 ps at finish (`runs/gre_top_route_10.rst`). That would bring `make signoff` to about 7.3 hours, still over the 5. But the tenth top's sign-off fails its `routing` check on 476 corner-spacing and end-of-line markers, nearly all between a rerouted wire and a held one, which the router does not check against held special wires, so the flow leaves the setting off and the ninth top stays the signed-off one.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the test plan is [doc/verification.rst](doc/verification.rst), the integration notes are [doc/integration.rst](doc/integration.rst), the flat timing method is in [doc/flat_timing.rst](doc/flat_timing.rst), and the review findings are in [doc/design_review.rst](doc/design_review.rst). Each run that decided something has a record in [runs/](runs/README.rst), beside the table of all runs.
 
