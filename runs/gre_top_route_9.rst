@@ -412,5 +412,7 @@ between a rerouted net (``_000000_``) and a held one (``_000001_``), which the
 router's own check had passed; the boxes' other two markers are in the
 original layout too. A ``check_drc`` over the whole tile ran out of memory
 (20 and 37 GB) and was not repeated. The form stands in ``flow/eco.tcl`` as
-``eco_hold_wires``, off at both levels, until a round routed with it passes
-sign-off's DRC.
+``eco_hold_wires``, off at both levels. Both of the ninth top's rounds ran
+with it as the tenth top (:doc:`gre_top_route_10`): 2 hours in place of 4
+hours 41, but 476 corner-spacing and end-of-line markers in sign-off's routing
+check.
