@@ -74,7 +74,7 @@ hold path ends on the write data of an eigenvector SRAM, which needs 50 ps of
 hold and is clocked 43 ps after the register that drives it at FF.
 
 ``flow/gds.py`` streams the top with the tile's GDS (140 MB). The layout
-picture is ``runs/gre_top_route.png`` (M4 to M7).
+picture was ``runs/gre_top_route.png`` (M4 to M7), since redrawn from the ninth top.
 
 =============================  ==============  ==============
 figure                         global route 1  this run

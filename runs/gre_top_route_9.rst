@@ -316,6 +316,11 @@ and the rest:
    scan shift passed on 9 chains
    pin alignment checks passed: 541 pins
 
+The layout picture ``runs/gre_top_route.png`` is this top's GDS on M3 to M5
+(``flow/render.py build/gre_top/gre_top.gds runs/gre_top_route.png 360
+30,40,50``), and ``runs/gre_top_floorplan.png`` its floorplan from
+``make pictures``.
+
 With this the rows ``flat_timing`` and ``clock_skew`` leave
 ``signoff/pending``. The top and the tile are each signed off on this
 build, with every own check passed; what stays open is that no single
