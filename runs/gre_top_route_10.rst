@@ -117,7 +117,8 @@ the corner-spacing marker of the tile trial's ``check_drc`` boxes had hinted. Ev
    PASS  lvs          7 of 7 items passed, 1147 s
    PASS  mutants      2 of 2 items passed, 1335 s
 
-So ``eco_hold_wires`` stays off in both levels' setup, and the signed-off top
+The run was stopped before its DRC deck ended, once ``routing`` had failed,
+so the deck's verdict on the tenth top is unknown. So ``eco_hold_wires`` stays off in both levels' setup, and the signed-off top
 remains the ninth. A held route would need the markers' nets freed and routed
 again in a further held round, or the held shapes given to the router in a
 form that it checks in full, before it can stand in the flow.
