@@ -67,4 +67,4 @@ The project needs the tools of the `chip` machine image: Yosys with read_slang, 
 
 `make signoff` has not passed from a clean checkout in one go. On the earlier machine `make -j2 -k signoff` from an empty build folder at `96de837` built the tile to its views in about 62 minutes and signed it off 14 minutes later, beside the top's first stages, and its stages added up to about 6 hours 50 minutes. The current machine runs every stage 1.4 to 2.5 times slower. For the ninth top it took 1 h 03 min for the tile's detailed route, 2 h 10 min for the top's, 2 h 38 min and 2 h 4 min for the two eco rounds, and 1 h 33 min for the top's `signoff` run on 8 cores (DRC 5,564 s) beside the flat timing and skew checks (10.5 to 19 minutes each, three at a time), about 10 hours in all against the 5 aimed at (`runs/gre_top_route_9.rst`, `runs/stage_times.rst`). The own checks that it runs are the flat timing and skew of the assembled array (`flat-timing`, `clock-skew`), the hold-buffer, SLVT and utilization shares (`check-hold-share`, `check-vt-share`, `check-utilization`), the four-state simulation (`check-fourstate`), the scan shift simulations (`scan-sim-tile`, `scan-sim-top`), the top's floorplan and pin alignment (`top-checks`), and each of them on its bad inputs (`own-cases`).
 
-`make ci` runs its parts side by side (`make -k -j8`): the model tests, the function sign-off of both levels, the tile flow through global placement with its placement, floorplan and pin checks, the top's floorplan on views of the tile's floorplan with the floorplan and array pin checks, an early `signoff` run on the tile's global placement and on the top's floorplan, the unit benches, and the own checks on their bad inputs. In a clean clone with an empty HOME, `.ci/run` passed in 13 minutes 27 seconds at `437011e`, beside a `signoff` run on 6 cores, and on the current, slower machine in 16 minutes 19 seconds at `0859a4a` and in 17 minutes 49 seconds at `cd8962a`, each beside an eco round on 14 threads. Earlier runs on 4 threads took 20 minutes 42 seconds and 22 minutes 36 seconds while other routing and timing runs kept the 15-core machine at an average load of 20 and 25. The longest chain is the tile's synthesis (3.4 minutes of processor time), floorplan and grid (0.4 minutes), global placement (10 minutes alone at a load of 12, most of it the two repair passes of timing-driven placement) and the early run (1.5 minutes). The top's function sign-off runs beside it, and about 6 minutes of it are the proofs of the surviving mutants. Every flow stage's log ends with its wall and processor time and peak memory, which `make stage-times` collects into runs/stage_times.rst.
+`make ci` runs its parts side by side (`make -k -j8`): the model tests, the function sign-off of both levels, the tile flow through global placement with its placement, floorplan and pin checks, the top's floorplan on views of the tile's floorplan with the floorplan and array pin checks, an early `signoff` run on the tile's global placement and on the top's floorplan, the unit benches, and the own checks on their bad inputs. In a clean clone with an empty HOME, `.ci/run` passed in 13 minutes 27 seconds at `437011e`, beside a `signoff` run on 6 cores, and on the current, slower machine in 16 minutes 19 seconds at `0859a4a` and in 17 minutes 49 seconds at `cd8962a`, each beside an eco round on 14 threads, and in 13 minutes 57 seconds at `ae647ea` with nothing else running. Earlier runs on 4 threads took 20 minutes 42 seconds and 22 minutes 36 seconds while other routing and timing runs kept the 15-core machine at an average load of 20 and 25. The longest chain is the tile's synthesis (3.4 minutes of processor time), floorplan and grid (0.4 minutes), global placement (10 minutes alone at a load of 12, most of it the two repair passes of timing-driven placement) and the early run (1.5 minutes). The top's function sign-off runs beside it, and about 6 minutes of it are the proofs of the surviving mutants. Every flow stage's log ends with its wall and processor time and peak memory, which `make stage-times` collects into runs/stage_times.rst.
