@@ -72,19 +72,18 @@ module cdc_handshake #(
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       ack <= 1'b0;
-      ack_sequence <= 1'b0;
-    end else begin
-      if (dst_valid) begin
-        ack <= 1'b1;
-        ack_sequence <= request_sequence;
-      end else if (!request_seen) begin
-        ack <= 1'b0;
-      end
+    end else if (dst_valid) begin
+      ack <= 1'b1;
+    end else if (!request_seen) begin
+      ack <= 1'b0;
     end
   end
 
+  // the answer loads only on a take out of reset and is never cleared, so a destination reset
+  // alone cannot change it while the source may sample it
   always_ff @(posedge dst_clk) begin
-    if (dst_valid) begin
+    if (dst_rst_n && dst_valid) begin
+      ack_sequence <= request_sequence;
       response_data <= dst_response;
     end
   end
