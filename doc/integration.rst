@@ -40,7 +40,7 @@ Connections
      - a slave port on ``pclk``, 100 MHz, asynchronous to ``clk``
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - south
-     - both resets may assert asynchronously, and ``rst_n`` must stay low for at least five ``pclk`` cycles
+     - both resets may assert asynchronously, ``rst_n`` must stay low for at least five ``pclk`` cycles, and ``presetn`` for at least one
    * - pass-through
      - west in, east out
      - the neighbouring equalizer's 520-bit uplink sample bus, delayed by three ``clk`` cycles and never reset
@@ -173,11 +173,12 @@ port accepts a transfer while the logic behind it is in reset.
 
 When ``rst_n`` falls, the strip's reset synchronizer clears at once, and so
 does the reset stage of each tile, a one-flop synchronizer that clears with
-the reset of the tile below it. Every tile therefore enters reset at the same
-``clk`` edge as the strip. On release the strip leaves reset two ``clk`` cycles
-after ``rst_n`` rises, and the tiles follow one cycle per row. ``eig_last`` is
-unknown after reset until the first eigenmode word leaves, while ``eig_valid``
-is low (a listed four-state miss).
+the reset of the tile below it. Every tile therefore enters reset at the first
+``clk`` edge after the fall, or at the next one when the fall lies within the
+clear delay of its column before an edge. On release the strip leaves reset two
+``clk`` cycles after ``rst_n`` rises, and the tiles follow one cycle per row.
+``eig_last`` is gated with ``eig_valid``, so it is low whenever ``eig_valid`` is
+low.
 
 .. list-table:: Release of ``rst_n``, in ``clk`` cycles after it rises
    :header-rows: 1
@@ -193,8 +194,8 @@ is low (a listed four-state miss).
    * - 10
      - dispatch may send its first packet
 
-An APB access that starts from the third ``pclk`` edge after ``rst_n`` rises
-completes normally.
+An APB access whose setup phase is sampled at the third ``pclk`` edge after
+``rst_n`` rises, or at a later edge, completes normally.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -344,10 +345,11 @@ Software
 
 Software writes the shadow configuration registers and then CTRL.apply. A batch
 copies the active configuration when its dispatch starts, so a change that must
-take effect at a batch boundary waits for ``STARTED`` to show the previous batch
-before it applies. Errors in the covariance tags are counted in
-``ERROR_COUNT`` and flagged in ``ERROR_FLAGS``, and a batch closed by an error
-is marked in its best-group word.
+take effect at a batch boundary waits for ``STARTED`` to show the last accepted
+batch before it applies, because a dropped batch never shows there. Errors in
+the covariance tags are counted in ``ERROR_COUNT`` and flagged in
+``ERROR_FLAGS``, and a batch closed by an error is marked in its best-group
+word.
 
 Hand-off views
 --------------

@@ -23,7 +23,7 @@ Clocks and resets
      - APB clock, 100 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
-     - APB reset, active low
+     - APB reset, active low; must stay low for at least one ``pclk`` cycle
    * - ``scan_en``, ``scan_mode``
      - in
      - scan shift enable and test mode; both low in functional operation
@@ -34,7 +34,7 @@ Clocks and resets
 Covariance input
 ----------------
 
-``cov_valid``, ``cov_ready`` and ``cov_data[127:0]`` form a valid/ready port: a word is transferred in every ``clk`` cycle in which both valid and ready are high. Each user takes three words, in this order: the tag word, data word 0 and data word 1. Entries are complex Q1.15. The covariance of the user is the matrix of these entries times 2 to the power of the exponent.
+``cov_valid``, ``cov_ready`` and ``cov_data[127:0]`` form a valid/ready port. On this port and on the two output ports, a word is transferred in every ``clk`` cycle in which both valid and ready are high. Once valid is high, it stays high and the word stays unchanged until the word is taken, unless the core is reset. Each user takes three words, in this order: the tag word, data word 0 and data word 1. Entries are complex Q1.15. The covariance of the user is the matrix of these entries times 2 to the power of the exponent.
 
 .. list-table:: Tag word
    :header-rows: 1
@@ -66,9 +66,9 @@ Covariance input
 
 A batch holds 1 to 80 users in groups of 1 to 8 contiguous users. The first user of a batch has group index 0. The user after a last-in-group user starts the next group with an index one higher, and every other user repeats the index of the user before it. A last-in-batch user must also be last in its group.
 
-A tag word that breaks one of these rules closes the batch before the offending user. The offending user and every later word, up to and including the user that is marked last in batch, are accepted and discarded. The users before the offending one form the batch, and the group that was open ends with the users it has. When the offending user is the first of its batch, the batch is dropped and nothing is emitted for it. An 81st user without last-in-batch breaks the batch-size rule. Each violation sets its flag in ``ERROR_FLAGS`` and counts in ``ERROR_COUNT``.
+A tag word that breaks one of these rules closes the batch before the offending user. The offending user and every later word, up to and including the user that is marked last in batch, are accepted and discarded. The users before the offending one form the batch, and the group that was open ends with the users it has. When the offending user is the first of its batch, the batch is dropped and nothing is emitted for it. An 81st user without last-in-batch breaks the batch-size rule. An offending user sets the flag of every rule that it breaks and counts once in ``ERROR_COUNT``.
 
-``cov_ready`` is low while the core is in reset and while both covariance buffers hold batches that are not yet dispatched.
+``cov_ready`` is low while the core is in reset. Once both covariance buffers hold batches that are not yet dispatched, the port takes at most two further words, besides the words still to be discarded after a tag violation, and then holds ``cov_ready`` low until a buffer is released.
 
 Eigenmode output
 ----------------
@@ -120,7 +120,7 @@ Pass-through
 APB registers
 -------------
 
-The APB3 slave runs on ``pclk``, with a 12-bit byte address and 32-bit data. Every access crosses to the core domain and back, so an access takes several ``pclk`` cycles. An access to an address not listed completes with ``apb_pslverr`` high, reads 0 and writes nothing.
+The APB3 slave runs on ``pclk``, with a 12-bit byte address and 32-bit data. Every access crosses to the core domain and back, so an access takes several ``pclk`` cycles. An access to an address not listed completes with ``apb_pslverr`` high, reads 0 and writes nothing. Bits outside the listed fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ The APB3 slave runs on ``pclk``, with a 12-bit byte address and 32-bit data. Eve
      - STATUS
      - R
      - 0
-     - bit 0 core in reset (always read as 1 through an access that ends with PSLVERR), bit 1 a batch is in flight, bit 2 apply pending
+     - bit 0 core in reset (always read as 1 through an access that ends with PSLVERR), bit 1 batch in flight, bit 2 apply pending. Bit 1 is set from the cycle in which a batch is closed at the covariance port until its best-group word and its ``eig_last`` word have both been taken by the output stages. It can therefore clear while up to two words of the batch still wait at each port
    * - 0x008
      - THRESHOLD
      - RW
@@ -169,7 +169,7 @@ The APB3 slave runs on ``pclk``, with a 12-bit byte address and 32-bit data. Eve
      - ERROR_COUNT
      - R
      - 0
-     - bits 15:0 tag violations counted, saturating
+     - bits 15:0 offending users counted, saturating
    * - 0x020
      - BATCH_COUNT
      - R
@@ -179,7 +179,7 @@ The APB3 slave runs on ``pclk``, with a 12-bit byte address and 32-bit data. Eve
      - USER_COUNT
      - R
      - 0
-     - users whose eigenmodes were taken, wrapping
+     - bits 31:0 users whose eigenmodes were taken, wrapping
    * - 0x028
      - ID
      - R
@@ -193,12 +193,14 @@ The APB3 slave runs on ``pclk``, with a 12-bit byte address and 32-bit data. Eve
 
 ``BATCH_COUNT`` and ``USER_COUNT`` count a word when the output stage of its port takes it, so they can run up to two words ahead of the port while ``grp_ready`` or ``eig_ready`` is low.
 
-All registers live in the core domain and reset with ``rst_n``. A batch copies the active configuration when its dispatch starts, so every user of a batch is rated with one set of values. To change the configuration between two batches, software writes the shadow registers, waits until ``STARTED`` shows the earlier batch, and then writes CTRL.apply before it sends the first word of the later batch.
+All registers live in the core domain and reset with ``rst_n``. A batch copies the active configuration when its dispatch starts, so every user of a batch is rated with one set of values. To change the configuration between two batches, software writes the shadow registers, waits until ``STARTED`` shows the earlier batch, and then writes CTRL.apply before it sends the first word of the later batch. The earlier batch is the last accepted one, because a dropped batch never shows in ``STARTED``.
 
 Reset behaviour
 ---------------
 
-A core reset (``rst_n`` low) clears every batch in flight, both buffers, the configuration and the counters. ``cov_ready``, ``eig_valid`` and ``grp_valid`` fall when ``rst_n`` falls, without waiting for a ``clk`` edge, and stay low while it lasts, whatever state the registers held before. An APB access completes with PSLVERR while it lasts. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. ``cov_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, once the release has passed ``rst_sync``, and a word offered from the first cycle is taken then. ``eig_valid`` and ``grp_valid`` stay low after the release until words taken after it give results. An APB access that starts from the third ``pclk`` edge after ``rst_n`` rises completes normally, once the release has passed the two-flop synchronizer. An access that starts earlier ends exactly once, with or without PSLVERR.
+A core reset (``rst_n`` low) clears every batch in flight, both buffers, the configuration and the counters. ``cov_ready``, ``eig_valid`` and ``grp_valid`` fall when ``rst_n`` falls, without waiting for a ``clk`` edge, and stay low while it lasts, whatever state the registers held before. ``cov_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, once the release has passed ``rst_sync``, and a word offered from the first cycle is taken then. ``eig_valid`` and ``grp_valid`` stay low after the release until words taken after it give results.
+
+An APB access completes with PSLVERR while the core reset lasts. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. An APB access whose setup phase is sampled at the third ``pclk`` edge after ``rst_n`` rises, or at a later edge, completes normally. An access that starts earlier ends exactly once, with or without PSLVERR.
 
 An APB reset (``presetn`` low) clears only the APB side. Core traffic and configuration are not affected. ``apb_pready`` is low while ``presetn`` is low, and it is never high outside a transfer. An access in flight is abandoned, and the acknowledge of that access can never complete a later one, because each request carries a sequence bit that its acknowledge echoes.
 

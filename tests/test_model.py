@@ -377,12 +377,12 @@ def test_offending_first_user_drops_the_batch():
     assert [unpack(word, 32, 8) for word in result.grp] == [0, 0, 1, 1]
 
 
-def test_two_violations_on_one_word_count_twice():
+def test_user_with_two_violations_counts_once():
     tags = make_users([2])
     tags[1] = change(tags[1], group=1, layers=0)
     result = ingest(stream(tags))
     assert result.error_flags == GROUP_INDEX_STEP | LAYER_COUNT
-    assert result.error_count == 2
+    assert result.error_count == 1
     assert len(result.batches) == 1
 
 

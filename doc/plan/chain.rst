@@ -235,7 +235,7 @@ The reset stage of each tile is a one-flop ``rst_sync`` (``u_rst_stage``). It is
 
 A tile is therefore in reset at every rising edge at which ``rst_in_n`` is low, and at the edge after the one at which it rises. The reset clears the valid and ready registers, the beat counters, the occupancy of the skid buffer and of the output packet buffer, the merge state, the ``eig_sort`` sequence and the core. Data registers have no reset, and ``last`` outputs are cleared with ``valid``. Because the outputs are registers, the valid outputs and ``res_in_ready`` are low in every cycle that follows an edge at which the tile is in reset. A tile accepts beats from the first edge at which it is out of reset.
 
-The clear passes up the column from stage to stage without a clock, so every tile of a column enters reset at the first rising edge after the core reset falls, together with the strip. The release passes one stage per cycle, so tile k leaves reset k + 1 cycles after ``rst_in_n`` of tile 0 rises. Dispatch waits 8 cycles after the core reset (section Dispatch), which covers the four rows.
+The clear passes up the column from stage to stage without a clock, so every tile of a column enters reset at the first rising edge after the core reset falls, together with the strip, or at the next one when the fall lies within the clear delay of the column before that edge. The release passes one stage per cycle, so tile k leaves reset k + 1 cycles after ``rst_in_n`` of tile 0 rises. Dispatch waits 8 cycles after the core reset (section Dispatch), which covers the four rows.
 
 A reset of one cycle is enough, because no part of a packet survives it. At the edge at which a column enters reset, every register that holds or counts a beat is cleared in all four tiles and in the strip's receiver at once. A beat that is on a hop at that edge is therefore dropped by its sender and its receiver together, and none is counted on one side only. When the core reset falls within the clear delay of the column before an edge, the upper tiles can enter reset one edge later than the lower ones. Northbound, a beat that an upper tile takes at that edge is cleared with it one edge later. Southbound, the receiver is the lower tile and is reset first. It drops a beat that it would take at that edge, and the sender, which counts the beat as sent, is reset at the next edge. In every case a reset loses every packet in the column, and the strip returns all credits with its own reset.
 

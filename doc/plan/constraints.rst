@@ -127,15 +127,23 @@ the tile's 600 ps budget leaves 100 ps for about 10 um of wire in the margin.
 Exceptions
 ----------
 
-=======================================  ===============================  =================================
-paths                                    constraint                       reason
-=======================================  ===============================  =================================
-from ``rst_n`` and ``presetn``           max delay 1000 ps, no hold       asynchronous assertion, the bound
-                                                                          covers the release into the
-                                                                          synchronizers
-``clk`` to ``pclk``, ``pclk`` to         max delay 1000 ps without clock  four-phase handshake with held
-``clk``                                  latency, no hold                 data
-=======================================  ===============================  =================================
+============================================  ===============================  ========================================
+paths                                         constraint                       reason
+============================================  ===============================  ========================================
+from ``rst_n`` and ``presetn``                max delay 1000 ps, no hold       asynchronous assertion, the bound covers
+                                                                               the release into the synchronizers
+from ``rst_n`` and ``presetn`` to outputs     max delay 6000 ps in ``shift``   the tester samples an output that a
+                                                                               reset clears at once like any other
+                                                                               output, 4 ns before the next cycle
+through ``rst_in_n`` and ``rst_out_n``        false path in the tile's         a falling ``rst_in_n`` passes at once as
+                                              ``func``, and at the top in      the next tile's asynchronous clear, and
+                                              ``func`` and ``shift`` through   a rising one cannot pass, because the
+                                              every tile                       stage stays cleared until the edge after
+                                                                               the rise. The tile's timing model keeps
+                                                                               the arc, so the top declares it again
+``clk`` to ``pclk``, ``pclk`` to ``clk``      max delay 1000 ps without clock  four-phase handshake with held data
+                                              latency, no hold
+============================================  ===============================  ========================================
 
 No other false path, multicycle path or disabled arc is used.
 

@@ -16,7 +16,6 @@ GROUP_TOO_LARGE = 1 << 1
 GROUP_INDEX_STEP = 1 << 2
 LAST_WITHOUT_GROUP_END = 1 << 3
 LAYER_COUNT = 1 << 4
-VIOLATIONS = (TOO_MANY_USERS, GROUP_TOO_LARGE, GROUP_INDEX_STEP, LAST_WITHOUT_GROUP_END, LAYER_COUNT)
 
 
 @dataclass(frozen=True)
@@ -103,8 +102,7 @@ def ingest(words):
         found = violations(tag, users)
         if found:
             result.error_flags |= found
-            count = sum(1 for bit in VIOLATIONS if found & bit)
-            result.error_count = min(result.error_count + count, ERROR_COUNT_MAX)
+            result.error_count = min(result.error_count + 1, ERROR_COUNT_MAX)
             if users:
                 result.batches.append(Batch(stream_index, sequence, users, truncated=True))
                 sequence = (sequence + 1) % SEQUENCE_MODULO
