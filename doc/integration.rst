@@ -206,7 +206,7 @@ An APB access whose setup phase is sampled at the third ``pclk`` edge after
      - what it leaves alone
    * - ``rst_n`` low
      - the strip's core registers and every tile: batches in flight, both covariance buffers, the shadow and active configuration, the counters
-     - ``cov_ready``, ``eig_valid`` and ``grp_valid`` low from the moment ``rst_n`` falls, without a ``clk`` edge; an APB access ends with PSLVERR and a ``STATUS`` read returns bit 0 set; a write already handed to the core may or may not land
+     - ``cov_ready``, ``eig_valid`` and ``grp_valid`` low from the moment ``rst_n`` falls, without a ``clk`` edge; an APB access that the core had not answered before the fall ends with PSLVERR and a ``STATUS`` read returns bit 0 set, while one that it had answered can still end normally with that answer; a write already handed to the core may or may not land
      - the APB side; the pass-through, which has no reset and keeps flowing
    * - ``presetn`` low
      - the APB side: its state, the request and its sequence bit

@@ -200,7 +200,7 @@ Reset behaviour
 
 A core reset (``rst_n`` low) clears every batch in flight, both buffers, the configuration and the counters. ``cov_ready``, ``eig_valid`` and ``grp_valid`` fall when ``rst_n`` falls, without waiting for a ``clk`` edge, and stay low while it lasts, whatever state the registers held before. ``cov_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, once the release has passed ``rst_sync``, and a word offered from the first cycle is taken then. ``eig_valid`` and ``grp_valid`` stay low after the release until words taken after it give results.
 
-An APB access completes with PSLVERR while the core reset lasts. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. An APB access whose setup phase is sampled at the third ``pclk`` edge after ``rst_n`` rises, or at a later edge, completes normally. An access that starts earlier ends exactly once, with or without PSLVERR.
+An APB access that the core answered before ``rst_n`` fell can still end normally, with that answer, up to three ``pclk`` cycles after the fall. Every other access that meets the core reset ends with PSLVERR and reads 0, or 1 from ``STATUS``. An APB write that had already been handed to the core when ``rst_n`` fell may or may not land. An APB access whose setup phase is sampled at the third ``pclk`` edge after ``rst_n`` rises, or at a later edge, completes normally. An access that starts earlier ends exactly once, with or without PSLVERR.
 
 An APB reset (``presetn`` low) clears only the APB side. Core traffic and configuration are not affected. ``apb_pready`` is low while ``presetn`` is low, and it is never high outside a transfer. An access in flight is abandoned, and the acknowledge of that access can never complete a later one, because each request carries a sequence bit that its acknowledge echoes.
 

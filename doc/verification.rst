@@ -220,6 +220,8 @@ In apbreset, each access is met by ``rst_n`` falling at an offset from 15 ns bef
 
 The first and the last of these are checked on alternate trials. A ``STATUS`` read that ends with PSLVERR must return bit 0 set.
 
+The run then sweeps the fall of ``rst_n`` across a ``THRESHOLD`` read in steps of 1 ns, from 10 ns before its setup phase to 61 ns after it, past the end of an undisturbed read. Each of the 144 trials pulses ``presetn``, writes a value other than the reset value and reads it back. Every second trial reads ``ID`` first, so that each offset is tried with both values of the sequence bit. The read must end exactly once, before ``rst_n`` rises, either with PSLVERR and 0 or without PSLVERR and with the written value, and an end without PSLVERR must come less than 40 ns after the fall. ``THRESHOLD`` then reads 0 without PSLVERR from the third ``pclk`` edge after the release. The run prints how many reads ended each way on either sequence bit.
+
 .. list-table:: Top runs
    :header-rows: 1
 
@@ -270,7 +272,7 @@ The first and the last of these are checked on alternate trials. A ``STATUS`` re
      - S4
    * - apbreset
      - rank1
-     - 20 writes and 20 reads, each met by ``rst_n``, then the case
+     - 20 writes and 20 reads, each met by ``rst_n``, then 144 ``THRESHOLD`` reads met by ``rst_n`` at 1 ns steps, then the case
      - core reset and APB rules
      - R7, S1
    * - corereset

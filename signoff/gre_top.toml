@@ -57,12 +57,12 @@ reason = "the four-phase handshake levels, each into a two-flop synchronizer of 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_handshake.request_data", "u_apb_regs.u_handshake.request_sequence"]
-reason = "held by the APB side from a request until its acknowledge returns; the core takes them on the synchronized request"
+reason = "held by the APB side from a request until its acknowledge returns; presetn clears the sequence bit only at the pclk edge after the one that drops the request, when the core has seen the request low; the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_handshake.response_data", "u_apb_regs.u_handshake.ack_sequence"]
-reason = "held by the core from an acknowledge until the next request; the APB side takes them on the synchronized acknowledge"
+reason = "loaded by the core only when it takes a request out of reset and never cleared, so held from an acknowledge until the next request; the APB side takes them on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

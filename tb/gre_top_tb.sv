@@ -20,6 +20,8 @@ module gre_top_tb;
   localparam real PCLK_START_NS = 3.37;
   localparam real RESET_NS = 62.0;
   localparam int APB_TIMEOUT = 200;
+  localparam real SWEEP_FIRST_NS = -10.0;
+  localparam int SWEEP_STEPS = 72;
   localparam int RELEASE_EDGES = 3;
   localparam int POLL_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 250000;
@@ -255,13 +257,6 @@ module gre_top_tb;
     $finish;
   endfunction
 
-  function automatic int ones(logic [4:0] value);
-    int count;
-    count = 0;
-    for (int i = 0; i < 5; i++) count += value[i];
-    return count;
-  endfunction
-
   // case files
   task automatic load_case();
     string base;
@@ -352,7 +347,7 @@ module gre_top_tb;
       if (tag[6:5] != 2'd1 && tag[6:5] != 2'd2) found[4] = 1'b1;
       if (found != '0) begin
         expected_flags |= found;
-        expected_count += ones(found);
+        expected_count++;
         if (members > 0) begin
           records++;
         end else begin
@@ -1240,6 +1235,7 @@ module gre_top_tb;
     @(scenario_start);
     if (test_name == "apbreset") begin
       apb_reset_trials();
+      apb_reset_read_test();
       traffic();
       scenario_done = 1'b1;
     end
@@ -1449,6 +1445,111 @@ module gre_top_tb;
       $display("presetn pulse %0d at cycle %0d, %0.1f ns into a %s of 0x%03h", round, cycle, offset, write ? "write" : "read", address);
     end
     wait_outputs();
+  endtask
+
+  // rst_n against a THRESHOLD read at every 1 ns step, with the read as the second or third access after presetn
+  task automatic apb_reset_read_test();
+    realtime setup;
+    realtime fall;
+    realtime rise;
+    real offset;
+    real length;
+    int extra;
+    string ending;
+    logic [31:0] value;
+    int failed_reads [0:1];
+    int okay_reads [0:1];
+    int wrong_reads [0:1];
+    for (int i = 0; i < 2; i++) begin
+      failed_reads[i] = 0;
+      okay_reads[i] = 0;
+      wrong_reads[i] = 0;
+    end
+
+    // the sweep must reach past the end of an undisturbed read
+    apb_write(REG_THRESHOLD, 32'h5a5a);
+    apb_lock();
+    @(negedge pclk);
+    setup = $realtime;
+    apb_transfer(1'b0, REG_THRESHOLD, '0, 1'b1);
+    length = apb_end_time - setup;
+    apb_unlock();
+    if (!apb_ended || apb_error || apb_rdata !== 32'h5a5a) begin
+      error($sformatf("THRESHOLD read without reset: ended %b PSLVERR %b data %h", apb_ended, apb_error, apb_rdata));
+    end
+    if (SWEEP_FIRST_NS + SWEEP_STEPS - 1 <= length) begin
+      error($sformatf("sweep ends %0.1f ns after the setup phase, a read takes %0.1f ns", SWEEP_FIRST_NS + SWEEP_STEPS - 1, length));
+    end
+
+    for (int trial = 0; trial < 2 * SWEEP_STEPS; trial++) begin
+      offset = SWEEP_FIRST_NS + trial / 2;
+      extra = trial % 2;
+      value = 32'h8000 + 32'(trial);
+
+      // presetn restarts the sequence bit, and the ID read moves the read to the other one
+      apb_lock();
+      @(negedge pclk);
+      #(0.3);
+      presetn = 1'b0;
+      #(3 * PCLK_NS);
+      presetn = 1'b1;
+      apb_unlock();
+      apb_write(REG_THRESHOLD, value);
+      if (extra == 1) apb_expect(REG_ID, ID_VALUE);
+
+      apb_lock();
+      @(negedge pclk);
+      fork
+        begin
+          repeat (2) @(negedge pclk);
+          apb_transfer(1'b0, REG_THRESHOLD, '0, 1'b1);
+        end
+        begin
+          #(2 * PCLK_NS + offset);
+          rst_n = 1'b0;
+          fall = $realtime;
+          core_reset_begin();
+          #(RESET_NS);
+          @(negedge pclk);
+          #(0.3);
+          rst_n = 1'b1;
+          rise = $realtime;
+        end
+      join
+      core_state_reset();
+      if (!apb_ended || apb_end_time > rise) begin
+        wrong_reads[extra]++;
+        error($sformatf("read as access %0d met by rst_n %0.0f ns after its setup did not end before rst_n rose", 2 + extra,
+                        offset));
+      end else if (!apb_error && apb_end_time - fall >= 4 * PCLK_NS) begin
+        wrong_reads[extra]++;
+        error($sformatf("read as access %0d met by rst_n %0.0f ns after its setup ended %0.1f ns into the core reset without PSLVERR",
+                        2 + extra, offset, apb_end_time - fall));
+      end else if (apb_rdata === (apb_error ? 32'h0 : value)) begin
+        if (apb_error) failed_reads[extra]++;
+        else okay_reads[extra]++;
+      end else begin
+        wrong_reads[extra]++;
+        ending = apb_error ? "PSLVERR" : "OKAY";
+        error($sformatf("read as access %0d met by rst_n %0.0f ns after its setup: %s with data %h, expected PSLVERR with 0 or OKAY with %h",
+                        2 + extra, offset, ending, apb_rdata, value));
+      end
+
+      // from the third pclk edge after the release THRESHOLD reads its reset value
+      repeat (2) @(posedge pclk);
+      @(negedge pclk);
+      apb_transfer(1'b0, REG_THRESHOLD, '0, 1'b1);
+      if (!apb_ended || apb_error || apb_rdata !== 32'h0) begin
+        error($sformatf("THRESHOLD read after the core reset: ended %b PSLVERR %b data %h", apb_ended, apb_error, apb_rdata));
+      end
+      apb_unlock();
+    end
+    $display("undisturbed THRESHOLD read: %0.1f ns from its setup phase, rst_n swept from %0.0f to %0.0f ns", length,
+             SWEEP_FIRST_NS, SWEEP_FIRST_NS + SWEEP_STEPS - 1);
+    for (int i = 0; i < 2; i++) begin
+      $display("read as access %0d after presetn: %0d ended with PSLVERR, %0d OKAY with the written value, %0d otherwise", 2 + i,
+               failed_reads[i], okay_reads[i], wrong_reads[i]);
+    end
   endtask
 
   initial begin

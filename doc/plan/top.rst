@@ -183,7 +183,9 @@ The slave leaves its idle state on ``apb_psel``, so an access whose setup phase 
      - PSLVERR, reads 0, writes nothing
    * - write to a read-only register
      - ignored, PSLVERR low
-   * - core in reset when the access starts, or while it waits for the acknowledge
+   * - core reset after the core answered the access
+     - normal, with that answer, when the acknowledge has crossed by the time the reset flag does (up to three ``pclk`` cycles after the fall); otherwise as below
+   * - core in reset when the access starts, or while it waits for an acknowledge that the core has not given
      - PSLVERR, reads 0; a ``STATUS`` read returns bit 0 set
 
 The APB side learns that the core is in reset from a two-flop ``pclk`` synchronizer of the ``rst_n`` pin without a clear, so ``presetn`` does not hide a core reset. ERROR_FLAGS bits that a violation sets in the cycle of a write-one-to-clear stay set.
@@ -191,9 +193,9 @@ The APB side learns that the core is in reset from a two-flop ``pclk`` synchroni
 Resets of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` low resets every core register through ``u_core_rst_sync`` and, one register stage per row, the tiles. Every batch in flight, both buffers, the shadow and active configuration and the counters are lost. ``cov_ready``, ``eig_valid`` and ``grp_valid`` are gated with the synchronized reset, so they fall as soon as ``rst_n`` falls and not one clock later. The core leaves reset two ``clk`` cycles after ``rst_n`` rises, ``cov_ready`` rises one cycle after that, and dispatch waits 8 further cycles. An access that meets the core reset ends with PSLVERR once the flag has crossed, two to three ``pclk`` cycles after ``rst_n`` falls, and its request is withdrawn then. Because ``rst_n`` stays low for at least five ``pclk`` cycles, the core never sees that request. A write whose request the core had already seen may or may not land. Accesses end normally from two to three ``pclk`` cycles after ``rst_n`` rises.
+``rst_n`` low resets every core register through ``u_core_rst_sync`` and, one register stage per row, the tiles. Every batch in flight, both buffers, the shadow and active configuration and the counters are lost. ``cov_ready``, ``eig_valid`` and ``grp_valid`` are gated with the synchronized reset, so they fall as soon as ``rst_n`` falls and not one clock later. The core leaves reset two ``clk`` cycles after ``rst_n`` rises, ``cov_ready`` rises one cycle after that, and dispatch waits 8 further cycles. The core side of ``cdc_handshake`` loads the sequence bit and the read data of its acknowledge only when it takes a request out of reset, and never clears them, so they stay steady from the acknowledge until the next request. An access that the core answered before ``rst_n`` fell can therefore still end normally, with that answer, up to three ``pclk`` cycles after the fall. Every other access that meets the core reset ends with PSLVERR once the flag has crossed, two to three ``pclk`` cycles after ``rst_n`` falls, and its request is withdrawn then. Because ``rst_n`` stays low for at least five ``pclk`` cycles, the core never takes that request. A write whose request the core had already seen may or may not land. Accesses end normally from two to three ``pclk`` cycles after ``rst_n`` rises.
 
-``presetn`` low resets only the APB side through ``u_apb_rst_sync``: the state, the request and its sequence bit. ``apb_pready`` is gated with the synchronized reset. An access in flight is abandoned. The core sees the request fall and drops its acknowledge within a few ``clk`` cycles, long before the APB side leaves reset, and the acknowledge synchronizer has no reset, so the APB side sees that acknowledge until it falls and raises no new request before. A stale acknowledge therefore cannot end a new access, and the sequence bit covers any acknowledge still in the synchronizer. Core traffic, the configuration and the counters are not affected.
+``presetn`` low resets only the APB side through ``u_apb_rst_sync``: the state, the request and its sequence bit. The sequence bit is cleared at the ``pclk`` edge after the one that drops the request, when the core has seen the request low, so it never changes while the core may take it. ``apb_pready`` is gated with the synchronized reset. An access in flight is abandoned. The core sees the request fall and drops its acknowledge within a few ``clk`` cycles, long before the APB side leaves reset, and the acknowledge synchronizer has no reset, so the APB side sees that acknowledge until it falls and raises no new request before. A stale acknowledge therefore cannot end a new access, and the sequence bit covers any acknowledge still in the synchronizer. Core traffic, the configuration and the counters are not affected.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -39,10 +39,14 @@ module cdc_handshake #(
   assign src_done = request && ack_seen && (ack_sequence == request_sequence);
   assign src_response = response_data;
 
+  // a source reset clears the sequence bit one edge after the request falls, by which time the destination has
+  // seen the request low, so the bit never changes while the destination may take it
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
       request <= 1'b0;
-      request_sequence <= 1'b0;
+      if (!request) begin
+        request_sequence <= 1'b0;
+      end
     end else begin
       if (src_start) begin
         request <= 1'b1;
