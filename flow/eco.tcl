@@ -1,5 +1,10 @@
 source flow/$::env(LEVEL)/setup.tcl
 source flow/common.tcl
+
+# the top's rounds run with nothing beside them, so make gives them more threads
+if {[info exists ::env(ECO_THREADS)]} {
+  set threads $::env(ECO_THREADS)
+}
 set_thread_count $threads
 
 suppress_message STA 1212

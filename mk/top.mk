@@ -1,6 +1,8 @@
 .PHONY: top-eco top-cts top-route top-finish top-gds tile-gds gds-cases power-sources
 
 # top stages past placement
+ECO_THREADS ?= 14
+
 $(top)/cts.odb: $(top)/scan.odb flow/gre_top/cts.tcl $(tile)/views/gre_tile_slow.lib $(tile)/views/gre_tile_fast.lib
 	$(call run,BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/gre_top/cts.tcl,$(top)/cts.log)
 	grep -E '^(tile insertion|clock sinks|cts:|g_.*ahead)' $(top)/cts.log
@@ -10,7 +12,7 @@ $(top)/route.odb: $(top)/cts.odb flow/gre_top/route.tcl
 	grep -E '^global_route:' $(top)/route.log
 
 $(top)/eco.odb: $(top)/route.odb flow/eco.tcl flow/eco_clock.tcl flow/fill.tcl
-	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl,$(top)/eco.log)
+	$(call run,LEVEL=gre_top ECO_THREADS=$(ECO_THREADS) BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl,$(top)/eco.log)
 	grep -E '^(eco_start|eco):' $(top)/eco.log
 	$(call run,LEVEL=gre_top BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/fill.tcl,$(top)/fill.log)
 
@@ -21,7 +23,7 @@ $(top)/eco.spef: $(top)/eco.odb flow/gre_top/extract.tcl
 
 # it routes only what it touched, frees the nets of pins that lose their access point in a further try, and
 # routes every signal net again if that fails too or ends with violations
-eco2 = env LEVEL=gre_top ECO_FROM=eco_unfilled ECO_SPEF=eco ECO_OUT=eco2_unfilled BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl
+eco2 = env LEVEL=gre_top ECO_THREADS=$(ECO_THREADS) ECO_FROM=eco_unfilled ECO_SPEF=eco ECO_OUT=eco2_unfilled BUILD=$(top) TILE_BUILD=$(tile) $(OPENROAD) flow/eco.tcl
 $(top)/eco2.odb: $(top)/eco.odb $(top)/eco.spef flow/eco.tcl flow/eco_round.sh flow/fill.tcl
 	$(call run,flow/eco_round.sh $(eco2),$(top)/eco2.log)
 	grep -E '^(eco_start|eco):' $(top)/eco2.log
