@@ -126,7 +126,7 @@ The new top clock distribution, the tile reset stage and the output stages were 
      - The reset clear passes three tiles' ``rst_in_n`` to ``rst_out_n`` gates, which are false paths in the tile, so no level bounds the path from the strip's reset synchronizer through a column to the reset tree of the top tile (about 600 to 870 ps against about 920).
      - medium
      - the path through the gates is timed at no level, because the top's constraints repeat the tile's exception through every tile (the tile's timing model keeps the arc). That suffices. A falling ``rst_in_n`` is an asynchronous clear, whose delay up the column only decides whether an upper tile enters reset at the first edge after the fall or at the next one. A rising ``rst_in_n`` cannot pass the gate, because the stage stays cleared until the edge after the rise, so the release advances one stage a cycle. Each of those hops is timed: flat timing from the strip's synchronizer or a tile's reset stage into the next tile, and the tile's own leg from ``rst_in_n`` to its registers (370 ps), with recovery and removal at the stage
-     - ``make flat-timing`` (passes on the ninth top); tile sign-off
+     - ``make flat-timing`` (passes on the eleventh top); tile sign-off
    * - T2
      - The SRAM clock pins lead the register mean by 90 ps, so against the latest register they lie about 100 to 120 ps early, beyond the 100 ps skew target, and the plan did not say whether they count.
      - medium

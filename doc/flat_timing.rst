@@ -157,6 +157,128 @@ sign-off but -3.0 ps here. The eco stage now holds the slew at every tile input 
 Results
 -------
 
+Eleventh top
+~~~~~~~~~~~~
+
+``make flat-timing clock-skew`` ran on the finished eleventh top (run record *gre_top, eleventh route*, commit
+``ace72c5``, eco rounds at ``cde5b54``) and its tile, two sessions at a time beside the top's ``signoff`` run. The
+stitch joined 3,956 nets at 6,261 tile pins and left 207 tile pins open. Every load was annotated in all six
+sessions, which took 4.4 to 10.6 minutes each, and every group passes in both modes at both corners. Worst slack in
+ps of each group in ``func`` mode; no endpoint fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - tile-to-tile east
+     - 1,040
+     - 479.4
+     - 702.3
+     - 207.5
+     - 93.7
+   * - tile-to-tile loop
+     - 6
+     - 469.4
+     - 705.9
+     - 310.2
+     - 163.3
+   * - tile-to-tile north
+     - 1,539
+     - 308.4
+     - 594.4
+     - 207.5
+     - 104.1
+   * - tile-to-tile south
+     - 1,224
+     - 357.3
+     - 638.6
+     - 233.9
+     - 121.6
+   * - top-to-tile south row 0
+     - 513
+     - 7.8
+     - 205.8
+     - 157.7
+     - 81.9
+   * - top-to-tile west row 0
+     - 130
+     - 87.0
+     - 261.7
+     - 118.7
+     - 57.9
+   * - top-to-tile west row 1
+     - 130
+     - 65.8
+     - 253.4
+     - 144.4
+     - 68.0
+   * - top-to-tile west row 2
+     - 130
+     - 54.9
+     - 254.3
+     - 148.5
+     - 63.3
+   * - top-to-tile west row 3
+     - 130
+     - 37.1
+     - 251.5
+     - 159.4
+     - 62.4
+   * - tile-to-top east row 0
+     - 130
+     - 288.0
+     - 379.6
+     - 118.6
+     - 56.4
+   * - tile-to-top east row 1
+     - 130
+     - 313.2
+     - 390.0
+     - 95.3
+     - 46.2
+   * - tile-to-top east row 2
+     - 130
+     - 300.8
+     - 375.8
+     - 105.8
+     - 58.2
+   * - tile-to-top east row 3
+     - 130
+     - 297.8
+     - 366.8
+     - 108.5
+     - 65.9
+   * - tile-to-top south row 0
+     - 621
+     - 92.2
+     - 243.3
+     - 91.3
+     - 30.2
+   * - inside a tile
+     - 112,242
+     - 7.7
+     - 397.5
+     - 53.7
+     - 22.0
+   * - inside top
+     - 10,916
+     - 11.1
+     - 146.3
+     - 12.7
+     - 4.0
+
+In ``shift`` mode the worst setup slack is +225.5 ps at SS and +543.8 ps at FF, and the worst hold +96.4 ps at SS and
++45.7 ps at FF (``pt_out[146]``, tile-to-top east row 1).
+
+Clock skew on the eleventh top, in ps: at SS the early spread is 64.4 and the late spread 72.6, from the strip's
+eigenmode output stage (443.6) to a dispatch register (516.2); at FF 55.0 and 64.7, where the last register is in
+the upper left tile. Both pass against 100. The SRAM clock pins, clocked early on purpose (early arrivals 332.4 to 366.0 ps at SS), are not counted.
+
 Ninth top
 ~~~~~~~~~
 

@@ -8,20 +8,20 @@ carrier. The ports and their behaviour are specified in :doc:`interface`, and
 the floorplan, clocking and constraints in :doc:`plan`.
 
 The figures in these notes come from several builds, and each table names its
-source. The latest top is the ninth (run record *gre_top, ninth route*, flow of
-``d691e7a``), on the signed-off tile (*gre_tile, fourth route*). Both levels
-pass sign-off on that build, and so do the project's flat timing, skew, share,
-scan and pin checks. Its sign-off gives a mean register arrival for ``clk`` of
-454.6 ps at SS, 339.5 ps at TT and 273.7 ps at FF, and for ``pclk`` of 63.9,
-47.6 and 38.2 ps. The port registers lie within 26.8 ps of that mean, every
-port budget is met in both modes and at every corner, the clock pins' slew at
-TT is at most 47.5 ps, and the IR drop is 0.78% on ``VDD`` and 1.13% on
-``VSS``. ``make handoff`` ran on the ninth top and the signed-off tile (manifest at
-``ced9d0a``), and its check read back 1,472 signal pins on the outline, 1,452
-of them with arcs, at SS, TT and FF. The tables below that name the eighth,
-sixth or an earlier top have not been redrawn from the ninth. No release has been
-made: the figures come from the best routed databases, not from one
-``make signoff`` run from a clean checkout.
+source. The latest top is the eleventh (run record *gre_top, eleventh route*,
+commit ``ace72c5``, eco rounds at ``cde5b54``), on a tile rebuilt with the
+fourth tile's figures (*gre_tile, fourth route*). Both levels pass sign-off on
+that build, and so do the project's flat timing, skew, share, scan and pin
+checks. Its sign-off gives a mean register arrival for ``clk`` of 454.5 ps at
+SS, 341.8 ps at TT and 277.9 ps at FF, and for ``pclk`` of 63.0, 46.8 and
+37.5 ps. The port registers lie within 38.1 ps of that mean, every port budget
+is met in both modes and at every corner, the clock pins' slew at TT is at most
+37.7 ps, and the IR drop is 0.78% on ``VDD`` and 1.10% on ``VSS``.
+``make handoff`` last ran on the ninth top, the build before the APB crossing
+mend, and its check read back 1,472 signal pins on the outline, 1,452 of them
+with arcs, at SS, TT and FF. The hand-off tables below that name the ninth,
+eighth, sixth or an earlier top have not been redrawn from the eleventh. No
+release has been made.
 
 Connections
 -----------
@@ -120,7 +120,7 @@ registers through the block's own tree. The SoC's tree must balance against the
 arrivals below, measured from the clock pin of the block. Early and late
 arrivals carry the 5% derates, and no driver is set on the clock ports.
 
-.. list-table:: Clock arrival inside the ninth top at ``clk``, from ``make clock-skew`` (flat, every crossing net joined at its tile pin), earliest early to latest late arrival; the mean over the port registers from its sign-off
+.. list-table:: Clock arrival inside the eleventh top at ``clk``, from ``make clock-skew`` (flat, every crossing net joined at its tile pin), earliest early to latest late arrival; the mean over the port registers from its sign-off
    :header-rows: 1
 
    * - clock, corner
@@ -129,38 +129,38 @@ arrivals carry the 5% derates, and no driver is set on the clock ports.
      - SRAM clock pins
      - mean over the port registers
    * - ``clk``, SS
-     - 401.8 to 515.3 ps
-     - 411.1 to 541.1 ps
-     - 348.6 to 400.3 ps
-     - 454.6 ps
+     - 389.4 to 516.2 ps
+     - 394.6 to 514.6 ps
+     - 332.4 to 411.5 ps
+     - 454.5 ps
    * - ``clk``, FF
-     - 235.9 to 319.4 ps
-     - 265.5 to 358.8 ps
-     - 212.8 to 257.0 ps
-     - 273.7 ps
+     - 245.5 to 325.7 ps
+     - 251.1 to 342.3 ps
+     - 208.5 to 256.6 ps
+     - 277.9 ps
    * - ``pclk``, SS
      - not measured
      - -
      - -
-     - 63.9 ps
+     - 63.0 ps
    * - ``pclk``, FF
      - not measured
      - -
      - -
-     - 38.2 ps
+     - 37.5 ps
 
 The flat check times the tile registers through the tile's own netlist and
 extraction, so no view's insertion delay enters these figures. The late spread
-over all registers is 87.1 ps at SS and 90.8 ps at FF. The SRAM clock pins are
+over all registers is 72.6 ps at SS and 64.7 ps at FF. The SRAM clock pins are
 clocked about 50 ps ahead of the registers on purpose. At TT the mean arrival
-over the port registers is 339.5 ps for ``clk`` and 47.6 ps for ``pclk``. The
-range of ``pclk`` arrivals was not measured on the ninth top; on the build
+over the port registers is 341.8 ps for ``clk`` and 46.8 ps for ``pclk``. The
+range of ``pclk`` arrivals was not measured on the eleventh top; on the build
 before the clock redesign it spread over 13 ps at SS.
 
 The mean arrival is the reference of every port budget, so the SoC meets the
 budgets when its registers on each interface are clocked that much later than
 the block's clock pin. Note that the clock tree paths of the Liberty view do
-not give these figures. For ``clk`` the minimum is larger than the maximum
+not give these figures (views of the ninth top). For ``clk`` the minimum is larger than the maximum
 (736.3 and 691.1 ps at SS, 446.1 and 422.6 ps at FF), and for ``pclk`` they
 are 52.2 and 59.4 ps at SS. Balance against the table above.
 
@@ -332,8 +332,8 @@ level      share     measured                                       source
 =========  ========  =============================================  ====================================
 tile       0.5%      ``VDD`` 0.23% (1.61 mV), ``VSS`` 0.21%          sign-off, *gre_tile, fourth route*
                      (1.47 mV), at 24.6 mW
-top        2.5%      ``VDD`` 0.78% (5.44 mV), ``VSS`` 1.13%          sign-off, *gre_top, ninth route*
-                     (7.92 mV), at 340.1 mW, worst at the
+top        2.5%      ``VDD`` 0.78% (5.45 mV), ``VSS`` 1.10%          sign-off, *gre_top, eleventh route*
+                     (7.68 mV), at 339.9 mW, worst at the
                      eigenvector SRAMs
 =========  ========  =============================================  ====================================
 

@@ -82,4 +82,10 @@ top, shared pads, 25 ps hold   top    global route     -92.1      -1,480.0    5.
 :doc:`gre_top_route_9`         top    second eco       0.0        0.0         5.4     0         0      5,011 um2   -
 :doc:`gre_top_route_9`         top    sign-off         10.7       0.0         5.4     0         0      5,011 um2   51.5%
 :doc:`gre_top_route_10`        top    second eco       0.0        0.0         4.1     0         0      5,008 um2   -
+:doc:`gre_top_route_11`        top    placement        0.0        0.0         -       -         -      4,590 um2   -
+:doc:`gre_top_route_11`        top    clock tree       0.0        0.0         -       -         -      4,941 um2   -
+:doc:`gre_top_route_11`        top    global route     -58.3      -4,326.1    -209.0  0         -      4,967 um2   -
+:doc:`gre_top_route_11`        top    detailed route   -          -           -       0         0      4,967 um2   -
+:doc:`gre_top_route_11`        top    second eco       0.0        0.0         4.0     0         0      4,979 um2   -
+:doc:`gre_top_route_11`        top    sign-off         11.1       0.0         4.0     0         0      4,979 um2   51.4%
 =============================  =====  ===============  =========  ==========  ======  ========  =====  ==========  ===========

@@ -13,16 +13,16 @@ gre_tile,timed_endpoints,19932
 gre_tile,wire_length_um,293380
 gre_top,bench_cycles_per_user,38
 gre_top,bench_cycles_per_user_small,34.8
-gre_top,cell_area_um2,4432.77
+gre_top,cell_area_um2,4401.32
 gre_top,core_area_um2,247025
 gre_top,die_area_um2,247239
-gre_top,excepted_endpoints,2598
+gre_top,excepted_endpoints,2664
 gre_top,exceptions,19
-gre_top,hold_slack_ns,0.005359
+gre_top,hold_slack_ns,0.004
 gre_top,max_delays_ns,7
 gre_top,period_ns,1
-gre_top,power_mw,340.113
-gre_top,setup_slack_ns,0.010683
-gre_top,synth_cells,27563
+gre_top,power_mw,339.948
+gre_top,setup_slack_ns,0.011149
+gre_top,synth_cells,27590
 gre_top,timed_endpoints,28522
-gre_top,wire_length_um,293686
+gre_top,wire_length_um,288755
