@@ -17,9 +17,9 @@ SS, 341.8 ps at TT and 277.9 ps at FF, and for ``pclk`` of 63.0, 46.8 and
 37.5 ps. The port registers lie within 38.1 ps of that mean, every port budget
 is met in both modes and at every corner, the clock pins' slew at TT is at most
 37.7 ps, and the IR drop is 0.78% on ``VDD`` and 1.10% on ``VSS``.
-``make handoff`` last ran on the ninth top, the build before the APB crossing
-mend, and its check read back 1,472 signal pins on the outline, 1,452 of them
-with arcs, at SS, TT and FF. The hand-off tables below that name the ninth,
+``make handoff`` ran on the eleventh top and its tile (manifest at
+``58f53b9``), and its check read back 1,472 signal pins on the outline, 1,452
+of them with arcs, at SS, TT and FF. The tables below that name the ninth,
 eighth, sixth or an earlier top have not been redrawn from the eleventh. No
 release has been made.
 
@@ -160,9 +160,10 @@ before the clock redesign it spread over 13 ps at SS.
 The mean arrival is the reference of every port budget, so the SoC meets the
 budgets when its registers on each interface are clocked that much later than
 the block's clock pin. Note that the clock tree paths of the Liberty view do
-not give these figures (views of the ninth top). For ``clk`` the minimum is larger than the maximum
-(736.3 and 691.1 ps at SS, 446.1 and 422.6 ps at FF), and for ``pclk`` they
-are 52.2 and 59.4 ps at SS. Balance against the table above.
+not give these figures. For ``clk`` they span 321.2 to 355.8 ps (minimum) and
+464.0 to 518.2 ps (maximum) at SS, and at FF the minimum (209.2 to 219.8 ps) is
+larger than the maximum (198.9 to 210.1 ps). For ``pclk`` they are 51.5 to
+58.5 ps and 57.5 to 64.1 ps at SS. Balance against the table above.
 
 Resets
 ------
@@ -413,7 +414,7 @@ no register reads, and the reserved bits of ``grp_data``, which are 0). It is
 seen to fail on a copy of the abstract without ``grp_ready``
 (``handoff-cases``, with ``tests/cases/handoff_drop_pin.awk``).
 
-On the views of the ninth top the check shows:
+On the views of the eleventh top the check shows:
 
 * 1,472 signal pins in both views, all on the outline, as in the pin table
   above, and the supply pins on M9;
@@ -424,7 +425,7 @@ On the views of the ninth top the check shows:
   and a negative hold slack at an input is how long after that edge its data
   must stay.
 
-.. list-table:: Worst port slack, netlist with SPEF against the Liberty in the wrapper (``make handoff`` on the ninth top)
+.. list-table:: Worst port slack, netlist with SPEF against the Liberty in the wrapper (``make handoff`` on the eleventh top)
    :header-rows: 1
 
    * - interface
@@ -433,39 +434,39 @@ On the views of the ninth top the check shows:
      - hold at FF, in
      - hold at FF, out
    * - covariance
-     - 918.1 / 958.9 ps
-     - 70.0 / 102.4 ps
-     - -241.9 / -225.2 ps
-     - 335.4 / 496.7 ps
+     - 906.4 / 945.3 ps
+     - 134.0 / 161.0 ps
+     - -241.8 / -223.4 ps
+     - 324.6 / 473.9 ps
    * - eigenmodes
-     - 1038.4 / 1073.1 ps
-     - 140.4 / 166.9 ps
-     - -240.1 / -224.2 ps
-     - 293.9 / 324.5 ps
+     - 1013.1 / 1046.9 ps
+     - 179.3 / 204.1 ps
+     - -225.6 / -207.6 ps
+     - 287.7 / 317.1 ps
    * - group result
-     - 954.0 / 993.5 ps
-     - 193.0 / 218.1 ps
-     - -228.1 / -210.8 ps
-     - 290.7 / 321.6 ps
+     - 956.4 / 994.8 ps
+     - 160.3 / 186.7 ps
+     - -223.7 / -206.2 ps
+     - 290.1 / 321.0 ps
    * - pass-through
-     - 1030.8 / 1048.6 ps
-     - 324.4 / 341.2 ps
-     - -214.6 / -203.2 ps
-     - 328.9 / 357.9 ps
+     - 1006.1 / 1022.6 ps
+     - 353.9 / 369.3 ps
+     - -189.2 / -179.5 ps
+     - 311.5 / 338.7 ps
    * - APB
-     - 9673.2 / 9691.6 ps
-     - 9754.0 / 9750.5 ps
-     - -17.7 / -14.3 ps
-     - 76.9 / 92.0 ps
+     - 9740.9 / 9755.5 ps
+     - 9747.6 / 9744.4 ps
+     - -16.3 / -12.7 ps
+     - 73.8 / 88.8 ps
    * - scan
-     - 1009.3 / 1027.4 ps
-     - 104.2 / 132.1 ps
-     - -214.5 / -196.9 ps
-     - 78.0 / 91.8 ps
+     - 983.9 / 1001.2 ps
+     - 147.1 / 172.7 ps
+     - -214.3 / -197.6 ps
+     - 89.6 / 107.5 ps
 
 The Liberty is optimistic against the netlist everywhere except at the APB
-outputs at SS (3.5 ps): by up to 40.8 ps for setup at SS (``cov_valid``) and
-up to 161.3 ps for hold at FF (``cov_ready``). An SoC that times the block
+outputs at SS (3.2 ps): by up to 38.9 ps for setup at SS (``cov_valid``) and
+up to 149.3 ps for hold at FF (``cov_ready``). An SoC that times the block
 from its Liberty must keep these margins, and the netlist with its SPEF is the
 reference for the ports.
 

@@ -168,3 +168,9 @@ minutes, but no single uninterrupted ``make signoff`` has been run, so the
 
 The layout picture ``runs/gre_top_route.png`` is this top's GDS on M3 to M5,
 and ``runs/gre_top_floorplan.png`` its finish DEF from ``make pictures``.
+
+``make handoff`` ran on this build once the run had ended, in the same clone at
+``58f53b9``. Its check read back 1,472 signal pins on the outline, 1,452 with
+arcs, at SS, TT and FF; the Liberty is up to 38.9 ps optimistic for setup at SS
+(``cov_valid``) and 149.3 ps for hold at FF (``cov_ready``) against the netlist
+with its SPEF.

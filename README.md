@@ -29,7 +29,7 @@ Goby-GRE is the MU-MIMO co-scheduled group rate evaluator of a 64T64R massive-MI
 
 ## Status
 
-What is closed: the RTL and both testbenches (12 top runs and 10 tile runs pass, with coverage and the mutant bars met), the throughput goal at twelve tiles, the tile's sign-off, the top's sign-off on the eleventh top, and on that build the flat timing of the array (every crossing net joined at the tile pin), the skew across tiles and top, the hold-buffer, SLVT and utilization shares, four-state, scan shift and pin alignment; CI in parallel parts, the hand-off collection (`make handoff`, last run on the ninth top, before the APB crossing mend), and the review of the clock distribution and reset stage.
+What is closed: the RTL and both testbenches (12 top runs and 10 tile runs pass, with coverage and the mutant bars met), the throughput goal at twelve tiles, the tile's sign-off, the top's sign-off on the eleventh top, and on that build the flat timing of the array (every crossing net joined at the tile pin), the skew across tiles and top, the hold-buffer, SLVT and utilization shares, four-state, scan shift and pin alignment; CI in parallel parts, the hand-off collection (`make handoff`, run on the eleventh top and its tile), and the review of the clock distribution and reset stage.
 
 The eleventh top is the layout of the APB crossing mend, which changes only the strip's `cdc_handshake`: a core reset alone no longer changes the acknowledge's sequence bit and read data, and `presetn` no longer changes the request's sequence bit while the core may take it. The top bench's apbreset run sweeps `rst_n` across a read in 1 ns steps and fails on the handshake before the mend. No ECO script or patch was needed, because the whole design was routed again from the committed flow. Its first eco round pads the strip's clock leaves that arrive early against the tiles' last registers (`flow/eco_clock.tcl`), and its second turns hold buffers on port paths that hold without them into plain buffers (`runs/gre_top_route_11.rst`).
 
