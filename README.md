@@ -69,4 +69,4 @@ The project needs the tools of the `chip` machine image: Yosys with read_slang, 
 
 `make signoff` has not run from a clean checkout without a stop. For the eleventh top, `make -j2 -k signoff` from an empty build folder at `ace72c5` on this machine (15 cores, an AMD EPYC) built the tile to its views in about 50 minutes, with 32 minutes of detailed route, and signed it off beside the top's first stages. The top's detailed route took 1 h 05 min. The make was stopped there and went on at `cde5b54`, whose eco rounds take 14 threads: 44 and 59 minutes. The top's `signoff` run took 32 minutes (DRC 1,696 s), and the own checks ran beside it (flat timing 8.5 to 10.6 minutes a session, two at a time). From start to the last own check it took 4 hours 40 minutes (`runs/gre_top_route_11.rst`, `runs/stage_times.rst`). The own checks that it runs are the flat timing and skew of the assembled array (`flat-timing`, `clock-skew`), the hold-buffer, SLVT and utilization shares (`check-hold-share`, `check-vt-share`, `check-utilization`), the four-state simulation (`check-fourstate`), the scan shift simulations (`scan-sim-tile`, `scan-sim-top`), the top's floorplan and pin alignment (`top-checks`), and each of them on its bad inputs (`own-cases`).
 
-`make ci` runs its parts side by side (`make -k -j8`): the model tests, the function sign-off of both levels, the tile flow through global placement with its placement, floorplan and pin checks, the top's floorplan on views of the tile's floorplan with the floorplan and array pin checks, an early `signoff` run on the tile's global placement and on the top's floorplan, the unit benches, and the own checks on their bad inputs. In a clean clone with an empty HOME, `.ci/run` passed in 13 minutes 27 seconds at `437011e`, beside a `signoff` run on 6 cores, and on the current, slower machine in 16 minutes 19 seconds at `0859a4a` and in 17 minutes 49 seconds at `cd8962a`, each beside an eco round on 14 threads, and in 13 minutes 57 seconds at `ae647ea` with nothing else running. On the current machine it passed in 13 minutes 20 seconds at `ace72c5`, beside the top's detailed route on 8 threads. Earlier runs on 4 threads took 20 minutes 42 seconds and 22 minutes 36 seconds while other routing and timing runs kept the 15-core machine at an average load of 20 and 25. The longest chain is the tile's synthesis (3.4 minutes of processor time), floorplan and grid (0.4 minutes), global placement (10 minutes alone at a load of 12, most of it the two repair passes of timing-driven placement) and the early run (1.5 minutes). The top's function sign-off runs beside it, and about 6 minutes of it are the proofs of the surviving mutants. Every flow stage's log ends with its wall and processor time and peak memory, which `make stage-times` collects into runs/stage_times.rst.
+`make ci` runs its parts side by side (`make -k -j8`): the model tests, the function sign-off of both levels, the tile flow through global placement with its placement, floorplan and pin checks, the top's floorplan on views of the tile's floorplan with the floorplan and array pin checks, an early `signoff` run on the tile's global placement and on the top's floorplan, the unit benches, and the own checks on their bad inputs. In a clean clone with an empty HOME, `.ci/run` passed in 13 minutes 27 seconds at `437011e`, beside a `signoff` run on 6 cores, and on the current, slower machine in 16 minutes 19 seconds at `0859a4a` and in 17 minutes 49 seconds at `cd8962a`, each beside an eco round on 14 threads, and in 13 minutes 57 seconds at `ae647ea` with nothing else running. On the current machine it passed in 13 minutes 20 seconds at `ace72c5`, beside the top's detailed route on 8 threads, and in 10 minutes 59 seconds at `58f53b9`, beside `make handoff`. Earlier runs on 4 threads took 20 minutes 42 seconds and 22 minutes 36 seconds while other routing and timing runs kept the 15-core machine at an average load of 20 and 25. The longest chain is the tile's synthesis (3.4 minutes of processor time), floorplan and grid (0.4 minutes), global placement (10 minutes alone at a load of 12, most of it the two repair passes of timing-driven placement) and the early run (1.5 minutes). The top's function sign-off runs beside it, and about 6 minutes of it are the proofs of the surviving mutants. Every flow stage's log ends with its wall and processor time and peak memory, which `make stage-times` collects into runs/stage_times.rst.
